@@ -15,7 +15,7 @@ all: place
 ci: function four-state place early check-floorplan check-scan
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff-function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff-function
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff-bench
@@ -26,8 +26,15 @@ early: place
 model:
 	$(MAKE) -C model model
 
-signoff: place
-	signoff run $(CONFIG) -j $(JOBS)
+# Whole sign-off on the final database, then our own checks of it. Every step runs, and the target
+# fails if any of them failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+signoff: final
+	status=0; \
+	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff-full || status=1; \
+	$(MAKE) --no-print-directory -k check-final || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

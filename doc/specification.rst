@@ -329,6 +329,353 @@ lane pipelines, the bank data stages and the eviction FIFO data. Every gate's
 enable includes the core reset, and valid bits and pointers stay on the
 free-running clock, so a synchronous reset always reaches them (DR-7).
 
+Floorplan
+---------
+
+The outline is an L inside a 3:2 bounding box. The notch in the northeast
+corner, a third of the width and half of the height, is left for the
+formatter, which abuts the tile output pins on the notch's inner vertical
+edge. The shot input enters on the west edge, and the APB, scan, clocks and
+resets on the south edge.
+
+The size of the L was derived from the synthesis figures, as review finding
+DR-10 asks. Each region is given its units' cell area at 54% utilization,
+and the SRAMs with their halos count at their full area, since the
+utilization leaves them out. Every flop counts at the size of the SDFH scan
+flop that replaces it in the scan stage, so the L keeps its utilization once
+scan is in. The floorplan stage (``flow/floorplan.tcl``) searches the die
+width in steps of two sites (0.108 um), with the height at two thirds of the
+width rounded to whole pairs of rows (0.54 um), and takes the first box whose
+L has rows for the sum. At RTL freeze the cells came to 8,671.9 um2, which needs
+16,059.1 um2 of rows at 54%, and the eight SRAMs with their halos take
+3,846.6 um2.
+
+In the layout database the die is the rectangle. The notch inside it is
+blocked for cells, for wires and vias on every layer and for the power grid,
+because the formatter will sit there and the die box alone would not keep the
+block out. Rows that would reach the notch stop one core margin (1.08 um)
+short of its west edge. The abstract that goes with the hand-off views must
+show the L, so that the chip sees the notch as free. No stage writes it yet.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline is fixed from RTL freeze on and never grows. A later RTL change
+needs a reason from a report, a review or a failing test, and it must fit the
+outline below.
+
+Coordinates are in um from the die's southwest corner. The notch's west edge
+lies a third of the width in from the east edge, on the 0.054 um site grid,
+and its south edge half the height down from the north edge, on the 0.27 um
+row grid. The core lies one core margin inside the die and the notch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Corner
+     - Die
+     - Core
+   * - Southwest
+     - (0.000, 0.000)
+     - (1.080, 1.080)
+   * - Southeast
+     - (192.456, 0.000)
+     - (191.376, 1.080)
+   * - East end of the notch's south edge
+     - (192.456, 64.260)
+     - (191.376, 63.180)
+   * - Elbow
+     - (128.304, 64.260)
+     - (127.224, 63.180)
+   * - North end of the notch's inner edge
+     - (128.304, 128.520)
+     - (127.224, 127.440)
+   * - Northwest
+     - (0.000, 128.520)
+     - (1.080, 127.440)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Value
+   * - Bounding box
+     - 192.456 x 128.520 um. The ratio is 1.497, since the height is
+       rounded to whole pairs of rows
+   * - Notch
+     - 64.152 x 64.260 um, from (128.304, 64.260) to (192.456, 128.520)
+   * - L area
+     - 20,612.0376 um2
+   * - Core area
+     - 19,923.39504 um2, the 190.296 x 126.360 um core box less
+       64.152 x 64.260 um at the elbow
+   * - Rows
+     - 468 rows of 0.27 um, 230 across the whole core width and 238 above
+       the elbow, which end at x = 127.224
+
+Regions
+~~~~~~~
+
+The floorplan stage divides the core's L into six regions. The front end
+and the APB slave share the west strip, whose width is their combined area
+over the core height, with the APB slave in its south corner near its pins.
+The eviction strip runs down the notch's inner edge from the top of the core
+to the elbow, so the tile output registers sit at their pins. Banks 0-3 lie
+west of it in the upper leg, at least 58 um wide for two SRAM pairs, and
+banks 4-7 take the quadrant under the notch. The lanes, with the arbiter and
+the crossbar, fill the lower leg between the west strip and the elbow. If
+banks 0-3 needed less width, the lanes would also take the upper leg's west
+middle, but at RTL freeze banks 0-3 reach the west strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 14 14
+
+   * - Region
+     - Units
+     - Box (um)
+     - Area (um2)
+     - Planned (um2)
+   * - Front end
+     - ``ssa_shot_in``, ``ssa_splitter``, ``ssa_tile_dir``,
+       ``ssa_dispatch``
+     - (1.080, 37.759) to (39.008, 127.440)
+     - 3,401.4
+     - 3,401
+   * - APB
+     - ``ssa_apb_regs`` and the reset synchronizers
+     - (1.080, 1.080) to (39.008, 37.759)
+     - 1,391.2
+     - 1,391
+   * - Lanes
+     - The lanes, the arbiter, the crossbar and every other cell
+     - (39.008, 1.080) to (127.224, 63.180)
+     - 5,478.2
+     - 5,119
+   * - Banks 0-3
+     - Banks 0 to 3 with their SRAMs
+     - (39.008, 63.180) to (102.738, 127.440)
+     - 4,095.3
+     - 4,231
+   * - Eviction
+     - ``ssa_evict``
+     - (102.738, 63.180) to (127.224, 127.440)
+     - 1,573.5
+     - 1,573
+   * - Banks 4-7
+     - Banks 4 to 7 with their SRAMs
+     - (127.224, 1.080) to (191.376, 63.180)
+     - 3,983.8
+     - 4,231
+
+The planned area is the units' area at 54% utilization. The six boxes tile
+the core's L exactly. The quadrant under the notch is fixed by the outline,
+and banks 0-3 are bounded by the west strip, so the lanes take the area the
+banks leave. The regions are not fences for the placer. They place the SRAMs
+and the pins, and detailed placement reports the utilization of each.
+
+SRAMs
+~~~~~
+
+Each group of four banks sits side by side across its region as two
+mirrored pairs, one pair in each half of the region. The SRAM's pins lie
+along one long edge, the west edge in R0. The west SRAM of a pair is
+mirrored (MY) and the east one stays in R0, so both face a channel of about
+11 um between them. The bank logic is placed in that channel at the pins,
+which keeps the bank loop and the read path into ``rd_q`` short. The SRAMs
+are centred in their region's height, with x on the site grid and y on the
+0.048 um M4 pitch, so that their M4 pins stay on track.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Bank
+     - Orientation
+     - Lower left (um)
+     - Pins face
+   * - 0
+     - MY
+     - (41.148, 78.528)
+     - East
+   * - 1
+     - R0
+     - (60.372, 78.528)
+     - West
+   * - 2
+     - MY
+     - (73.008, 78.528)
+     - East
+   * - 3
+     - R0
+     - (92.232, 78.528)
+     - West
+   * - 4
+     - MY
+     - (129.384, 15.312)
+     - East
+   * - 5
+     - R0
+     - (148.770, 15.312)
+     - West
+   * - 6
+     - MY
+     - (161.460, 15.312)
+     - East
+   * - 7
+     - R0
+     - (180.846, 15.312)
+     - West
+
+An SRAM is 8.360 x 33.600 um. Its halo is a placement blockage 2.16 um wide
+all round, and the rows are cut around SRAM and halo before the tap cells go
+in.
+
+Pins
+~~~~
+
+Pins sit 0.384 um apart, each on a track of its layer, and reach 0.2 um into
+the die. Neighbouring pins alternate between two layers, M4 and M6 on the
+vertical edges and M5 and M7 on the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 38 12 20
+
+   * - Interface
+     - Pins
+     - Edge
+     - Layers
+     - Span (um)
+   * - Shot input
+     - 66
+     - West, centred on the die's height
+     - M4, M6
+     - y 51.840 to 76.832
+   * - Tile output
+     - 148
+     - The notch's inner vertical edge at x = 128.304, centred above the
+       elbow. The pins reach west from the edge into the die
+     - M4, M6
+     - y 68.160 to 124.640
+   * - APB, with ``apb_pclk`` and ``apb_presetn``
+     - 83
+     - South, in the APB slave's corner
+     - M5, M7
+     - x 2.112 to 33.624
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 18
+     - South, east of the APB pins
+     - M5, M7
+     - x 35.520 to 42.080
+   * - ``clk``, ``rst_n``
+     - 2
+     - South, under the middle of the lanes
+     - M5, M7
+     - x 83.136 to 83.552
+
+The supply pins are the M9 straps of the power grid.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Layer
+     - Shapes
+     - Width and pitch (um)
+   * - M1, M2
+     - Rails along the rows
+     - 0.018, along every row edge
+   * - M5
+     - Straps
+     - 0.120, a pair every 5.4
+   * - M6
+     - Straps
+     - 0.288, a pair every 5.4
+   * - M7
+     - Straps that only join M6 to the mesh above
+     - 0.544, a pair every 21.6
+   * - M8, M9
+     - Mesh, the block's supply pins on M9
+     - 1.600, a pair every 21.6
+   * - M5 over the SRAMs
+     - Straps across the SRAM's M4 supply bars, joined to the core's M6
+     - 0.120, a pair every 1.08
+
+The SRAM's supply pins are M4 bars across the whole macro, so the grid over
+each SRAM adds M5 straps at 1.08 um that cross every bar and meet the core
+grid's M6. The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9
+vias a cut pitch of 0.114 um, because the default via arrays break the V6
+and V8 spacing rules of the kit's rule deck. The other layer pairs take the
+default vias.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals route on M2 to M7 in the flow, and M1 is left to the cells' pins.
+Clock nets route on M4 to M7. M8 and M9 carry the power mesh alone, and no
+signal pin or net may lie above M7. Global routing holds back 50% of the
+capacity on M2, 40% on M3 and 15% on M4 to M7. M2 and M3 carry the cells' pin
+access, and crowding them slows detailed routing most.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` and ``apb_pclk`` each get a tree of BUFx12 buffers from their pins on
+the south edge. Leaves hold at most 20 registers within 25 um, because leaf
+wires with the default 50 um put the shot input registers at the west edge
+well behind the mean arrival. The ICGx1 clock gates hang on the ``clk`` tree,
+and each gate drives a tree of its own.
+
+The tree builder would put the SRAMs on a tree of their own, far ahead of the
+registers that launch into them. Their clock pins are therefore taken off
+``clk`` before the tree is built. Afterwards each SRAM gets a BUFx12 in the
+channel beside its clock pins, and its input taps the ungated tree, the part
+reached from ``clk`` through buffers only. The tap is chosen so that the
+fast-corner arrival at the SRAM's clock pins comes out about 25 ps ahead of
+the earliest register that launches into it. The SRAM thus leads its launching
+registers, which gives its inputs room for their 50 ps hold (DR-11). Each bank
+channel also keeps room for hold buffers.
+
+Trunks, the clock nets that drive no register, get a non-default rule of
+double width and double spacing on M4 to M7. Up to the tree the clocks are
+ideal. Once the tree stands, the stage reads the constraints again, so the
+port budgets count from the registers' mean clock arrival.
+
+Scan chains
+~~~~~~~~~~~
+
+There are eight chains, each from ``scan_in[i]`` to ``scan_out[i]``.
+Chains 0 to 6 hold the core's flops, balanced to within one flop, and chain 7
+holds the ``apb_pclk`` domain's flops. The flops become SDFH cells after the
+grid stage, and the chains are stitched by location after detailed placement
+(``flow/scan_stitch.tcl``). The core's flops are split from west to east into
+seven strips of equal count. Each chain runs up the west half of its flops
+and back down the east half in bands six rows high, so it starts and ends on
+the south side near the scan pins.
+
+A synchronizer's first stage travels with its second stage, so it feeds only
+that stage and never ends a chain. SDFH has only an inverted output, so a
+chain of odd length ends on an inverter. Each ``scan_out`` is driven through
+an AND gate with ``test_mode``, which replaces the tie low of the RTL.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+The floorplan check (``scripts/check_floorplan.py``) holds every floorplanned
+and placed layout to this section. It checks the 3:2 outline and the notch's
+size and corner, and that the notch has no rows, cells or supply shapes and
+is blocked on every routing layer. It checks that each SRAM is in R0 or MY
+with its halo and lies inside the L, and that the cells fill the L's free
+rows at 54% within three points. It also checks the pins' edges and layers,
+that nothing above M7 carries a signal, and that all eight chains reach their
+``scan_out`` pins with every scan flop on them.
+
 Sustained workload
 ------------------
 

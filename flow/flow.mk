@@ -3,6 +3,7 @@
 
 FLOW_OUT := build/flow
 FLOW_THREADS ?= 4
+FLOW_ROUTE_THREADS ?= 8
 FLOW_STAMPS := $(FLOW_OUT)/stamps
 FLOW_LOGS := $(FLOW_OUT)/logs
 FLOW_ORFS_RESULTS := $(FLOW_OUT)/results/asap7/skiathos_ssa/base
@@ -10,12 +11,24 @@ FLOW_ORFS_RESULTS := $(FLOW_OUT)/results/asap7/skiathos_ssa/base
 SYNTH_NETLIST := $(FLOW_OUT)/results/1_synth.v
 FLOORPLAN_ODB := $(FLOW_OUT)/2_5_scan_swap.odb
 PLACED_ODB := $(FLOW_OUT)/3_3_scan_stitch.odb
+CTS_ODB := $(FLOW_OUT)/4_1_cts.odb
+ROUTED_ODB := $(FLOW_OUT)/5_2_detail_route.odb
+FINAL_ODB := $(FLOW_OUT)/results/final.odb
+FINAL_DEF := $(FLOW_OUT)/results/final.def
+FINAL_GDS := $(FLOW_OUT)/results/final.gds
+FINAL_NETLIST := $(FLOW_OUT)/results/final.v
 
-.PHONY: synth floorplan place picture check-floorplan check-scan flow-force
+# The clock tree starts from the last placement stage's database, named here without .odb.
+CTS_INPUT ?= 3_3_scan_stitch
+
+.PHONY: synth floorplan place cts route final picture check-floorplan check-scan flow-force
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
 place: $(PLACED_ODB)
+cts: $(CTS_ODB)
+route: $(ROUTED_ODB)
+final: $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(FLOW_OUT)/final.png
 picture: $(FLOW_OUT)/3_3_scan_stitch.png
 
 # Content stamps
@@ -48,9 +61,13 @@ $(SYNTH_NETLIST): $(FLOW_STAMPS)/synth.sha
 	cp $(FLOW_ORFS_RESULTS)/1_2_yosys.v $@
 
 # OpenROAD stages
-FLOW_OPENROAD = env FLOW_OUT=$(FLOW_OUT) SYNTH_NETLIST=$(SYNTH_NETLIST) \
-  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+# Routing stages may take more threads than the others.
+FLOW_OPENROAD = env FLOW_OUT=$(FLOW_OUT) SYNTH_NETLIST=$(SYNTH_NETLIST) CTS_INPUT=$(CTS_INPUT) \
+  openroad -no_init -no_splash -threads $(or $(FLOW_THREADS_$*),$(FLOW_THREADS)) -exit
 FLOW_COMMON := flow/common.tcl constraints/func.sdc
+FLOW_THREADS_5_1_global_route := $(FLOW_ROUTE_THREADS)
+FLOW_THREADS_5_2_detail_route := $(FLOW_ROUTE_THREADS)
+FLOW_SETTINGS_4_1_cts := $(CTS_INPUT)
 
 $(FLOW_STAMPS)/2_1_floorplan.sha: $(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl
 $(FLOW_STAMPS)/2_2_macros.sha: $(FLOW_OUT)/2_1_floorplan.odb $(FLOW_COMMON) flow/macros.tcl
@@ -59,6 +76,10 @@ $(FLOW_STAMPS)/2_4_pdn.sha: $(FLOW_OUT)/2_3_pins.odb $(FLOW_COMMON) flow/pdn.tcl
 $(FLOW_STAMPS)/2_5_scan_swap.sha: $(FLOW_OUT)/2_4_pdn.odb $(FLOW_COMMON) flow/scan_swap.tcl
 $(FLOW_STAMPS)/3_1_global_place.sha: $(FLOW_OUT)/2_5_scan_swap.odb $(FLOW_COMMON) flow/global_place.tcl
 $(FLOW_STAMPS)/3_2_detail_place.sha: $(FLOW_OUT)/3_1_global_place.odb $(FLOW_COMMON) flow/detail_place.tcl
+$(FLOW_STAMPS)/4_1_cts.sha: $(FLOW_OUT)/$(CTS_INPUT).odb $(FLOW_COMMON) flow/cts.tcl flow/clock_report.tcl
+$(FLOW_STAMPS)/5_1_global_route.sha: $(CTS_ODB) $(FLOW_COMMON) flow/global_route.tcl flow/clock_report.tcl
+$(FLOW_STAMPS)/5_2_detail_route.sha: $(FLOW_OUT)/5_1_global_route.odb $(FLOW_COMMON) flow/detail_route.tcl
+$(FLOW_STAMPS)/6_1_fill.sha: $(ROUTED_ODB) $(FLOW_COMMON) flow/finish.tcl flow/clock_report.tcl
 $(FLOW_STAMPS)/3_3_scan_stitch.sha: $(FLOW_OUT)/3_2_detail_place.odb $(FLOW_COMMON) flow/scan_stitch.tcl
 
 $(FLOW_OUT)/2_1_floorplan.odb: FLOW_SCRIPT := flow/floorplan.tcl
@@ -68,6 +89,10 @@ $(FLOW_OUT)/2_4_pdn.odb: FLOW_SCRIPT := flow/pdn.tcl
 $(FLOW_OUT)/2_5_scan_swap.odb: FLOW_SCRIPT := flow/scan_swap.tcl
 $(FLOW_OUT)/3_1_global_place.odb: FLOW_SCRIPT := flow/global_place.tcl
 $(FLOW_OUT)/3_2_detail_place.odb: FLOW_SCRIPT := flow/detail_place.tcl
+$(FLOW_OUT)/4_1_cts.odb: FLOW_SCRIPT := flow/cts.tcl
+$(FLOW_OUT)/5_1_global_route.odb: FLOW_SCRIPT := flow/global_route.tcl
+$(FLOW_OUT)/5_2_detail_route.odb: FLOW_SCRIPT := flow/detail_route.tcl
+$(FLOW_OUT)/6_1_fill.odb: FLOW_SCRIPT := flow/finish.tcl
 $(FLOW_OUT)/3_3_scan_stitch.odb: FLOW_SCRIPT := flow/scan_stitch.tcl
 
 # A failed stage leaves no database behind, so the next run starts it again.
@@ -79,13 +104,19 @@ $(FLOW_OUT)/%.odb: $(FLOW_STAMPS)/%.sha
 	test -f $@
 
 # Floorplan check
-# The check must pass on the floorplan and the placement, and must fail on the bad case.
+# The check must pass on the floorplan and the placement, and must fail on each bad case. The die
+# size is fixed at RTL freeze. The bad cases are drawn on a 60 x 40 um die of their own.
+FROZEN_OUTLINE := 192.456 128.520
+
 check-floorplan: $(FLOORPLAN_ODB) $(PLACED_ODB)
-	python3 scripts/check_floorplan.py --before-stitch $(FLOW_OUT)/2_5_scan_swap.def
-	python3 scripts/check_floorplan.py $(FLOW_OUT)/3_3_scan_stitch.def
+	python3 scripts/check_floorplan.py --before-stitch --outline $(FROZEN_OUTLINE) $(FLOW_OUT)/2_5_scan_swap.def
+	python3 scripts/check_floorplan.py --outline $(FROZEN_OUTLINE) $(FLOW_OUT)/3_3_scan_stitch.def
 	for case in tests/cases/floorplan_*.def; do \
-	  if python3 scripts/check_floorplan.py $$case; then echo "$$case passed the floorplan check"; exit 1; fi; \
+	  if python3 scripts/check_floorplan.py --outline 60 40 $$case; then echo "$$case passed the floorplan check"; exit 1; fi; \
 	done
+
+check-floorplan-final: $(FINAL_DEF)
+	python3 scripts/check_floorplan.py --outline $(FROZEN_OUTLINE) $(FINAL_DEF)
 
 # Layout picture of the placement
 $(FLOW_OUT)/3_3_scan_stitch.png: $(PLACED_ODB) flow/picture.py
@@ -99,3 +130,67 @@ check-scan: $(PLACED_ODB)
 	  if python3 scripts/scan_shift_check.py --netlist $${case}skiathos_ssa.v --chains $${case}scan_chains.txt \
 	    --build build/scan/shift_check_case; then echo "$$case passed the scan shift check"; exit 1; fi; \
 	done
+
+# Final database and GDS
+# The cells are kept as instances and merged from the kit's GDS. The register file has no layout,
+# so its cell stays empty. The technology file that KLayout reads finds its LEFs from the DEF's own
+# folder, and a GDS streamed from a DEF elsewhere loses its vias with no more than a warning. Both
+# paths are taken behind the build link, since KLayout may resolve a relative path by its text.
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+FLOW_LYT := $(FLOW_OUT)/objects/final.lyt
+FLOW_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,L SL R,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(FLOW_PLATFORM)/lef/fakeregfile_128x64.lef
+FLOW_GDS_CELLS := $(foreach tag,L SL R,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(FINAL_ODB): $(FLOW_OUT)/6_1_fill.odb
+	cp $< $@
+
+$(FINAL_DEF): $(FLOW_OUT)/6_1_fill.odb
+	cp $(FLOW_OUT)/6_1_fill.def $@
+
+$(FINAL_NETLIST): $(FLOW_OUT)/6_1_fill.odb
+	cp $(FLOW_OUT)/6_1_fill.v $@
+
+$(FLOW_LYT): $(FLOW_PLATFORM)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(FLOW_LEFS) --reference-dir $(dir $(FINAL_DEF))
+
+$(FINAL_GDS): $(FINAL_DEF) $(FLOW_LYT)
+	rm -f $@
+	set -o pipefail; GDS_ALLOW_EMPTY='fake.*' /usr/bin/time -f 'gds %e s' -o $(FLOW_LOGS)/6_2_gds.time \
+	  klayout -zz -rd design_name=skiathos_ssa -rd in_def=$$(realpath $(FINAL_DEF)) -rd in_files='$(FLOW_GDS_CELLS)' \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW_LYT) -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOGS)/6_2_gds.log
+	test -f $@
+
+# Layout picture of the routed design
+$(FLOW_OUT)/final.png: $(FINAL_DEF) flow/picture.py
+	klayout -b -r flow/picture.py -rd def_file=$(FINAL_DEF) -rd png=$@
+
+# Own checks of the final database
+# Scan shift through every chain and the four-state run after reset, on the routed netlist, and the
+# Vt mix with TT leakage. The bad cases of each check run in CI.
+.PHONY: check-final check-final-scan check-final-four-state check-final-vt check-floorplan-final
+check-final: check-final-scan check-final-four-state check-final-vt check-floorplan-final
+
+check-final-scan: $(FINAL_NETLIST)
+	python3 scripts/scan_shift_check.py --netlist $(FINAL_NETLIST) --chains $(FLOW_OUT)/reports/3_3_scan_chains.txt \
+	  --build build/scan/shift_check_final
+
+check-final-four-state: $(FINAL_NETLIST)
+	python3 scripts/four_state_check.py --netlist $(FINAL_NETLIST) --build build/four_state/final
+
+# Vt mix and TT leakage
+# The SLVT-heavy case must break the target, and the case with a master of no Vt suffix must stop the
+# report, before the final database is held to the target.
+check-final-vt: $(FINAL_ODB)
+	@mkdir -p build/vt
+	status=0; python3 scripts/vt_report.py tests/cases/vt_mix_bad/slvt_heavy.def --report build/vt/slvt_heavy.txt --check || status=$$?; \
+	  test $$status -eq 1 || { echo "slvt_heavy.def gave exit $$status in the Vt mix check, not 1"; exit 1; }
+	status=0; python3 scripts/vt_report.py tests/cases/vt_mix_bad/no_vt_suffix.def --lef tests/cases/vt_mix_bad/no_vt_suffix.lef \
+	  --report build/vt/no_vt_suffix.txt --check > build/vt/no_vt_suffix.out 2>&1 || status=$$?; cat build/vt/no_vt_suffix.out; \
+	  test $$status -eq 2 && grep -q 'unclassified masters' build/vt/no_vt_suffix.out \
+	    || { echo "no_vt_suffix.def was not stopped as unclassified in the Vt mix check"; exit 1; }
+	python3 scripts/vt_report.py $(FINAL_ODB) --report build/vt/final.txt --check

@@ -224,6 +224,8 @@ def main():
     parser.add_argument("--flow", default="flow", help="folder of the flow's Tcl stages")
     parser.add_argument("--before-stitch", action="store_true",
                         help="the DEF is from before the scan stitch, so its chains are not judged")
+    parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="die size in um fixed at RTL freeze, which the die must equal")
     arguments = parser.parse_args()
 
     lefs = arguments.lef
@@ -241,6 +243,11 @@ def main():
     # Outline
     width, height = die.x1 - die.x0, die.y1 - die.y0
     check.expect(abs(width / height - 1.5) < 0.015, "outline", f"die {width / dbu:.3f} x {height / dbu:.3f} um")
+    if arguments.outline:
+        frozen = [round(size * dbu) for size in arguments.outline]
+        check.expect([width, height] == frozen, "outline frozen",
+                     f"die {width / dbu:.3f} x {height / dbu:.3f} um against "
+                     f"{arguments.outline[0]:.3f} x {arguments.outline[1]:.3f} um at RTL freeze")
     notch = [box for kind, box in design["blockages"]
              if kind == "PLACEMENT" and box.x1 == die.x1 and box.y1 == die.y1]
     notch = notch[0] if notch else None
