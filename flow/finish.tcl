@@ -18,7 +18,17 @@ global_connect
 # The extraction below drops the router's patches, so the database and DEF are written first.
 write_db $flow_out/6_1_fill.odb
 write_def $flow_out/6_1_fill.def
-write_verilog $flow_out/6_1_fill.v
+
+# Netlist for simulation, without taps and fill, which have no model
+set physical_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical_cells [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_cells $flow_out/6_1_fill.v
 
 # Timing on extracted parasitics
 define_process_corner -ext_model_index 0 X
