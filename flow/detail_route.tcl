@@ -27,21 +27,21 @@ foreach net [$block getNets] {
 detailed_route -output_drc $flow_out/reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $flow_out/reports/5_2_antennas.rpt
 
+# The database is written ahead of the counts, so that an hour of routing is never lost to a report.
+write_db $flow_out/5_2_detail_route.odb
+
 # Counts
 set violations [llength [regexp -all -inline {violation type:} [exec cat $flow_out/reports/5_2_route_drc.rpt]]]
 set unrouted 0
-set wire_length 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial]} {
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set wire_length [expr {$wire_length + [$wire getLength]}]
-  } elseif {[$net getITermCount] + [$net getBTermCount] > 1} {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     incr unrouted
   }
 }
+
 # A dirty route still goes on to fill and sign-off, which judge it, and the counts stand in the
 # stage report.
 if {$violations > 0 || $unrouted > 0} {
@@ -54,6 +54,4 @@ puts $channel "stage 5_2_detail_route"
 puts $channel "elapsed_s [expr {[clock seconds] - $stage_start}]"
 puts $channel "router_violations $violations"
 puts $channel "unrouted_nets $unrouted"
-puts $channel [format "signal_wire_length_um %.0f" [ord::dbu_to_microns $wire_length]]
 close $channel
-write_db $flow_out/5_2_detail_route.odb

@@ -3,7 +3,7 @@
 
 FLOW_OUT := build/flow
 FLOW_THREADS ?= 4
-FLOW_ROUTE_THREADS ?= 8
+FLOW_ROUTE_THREADS ?= 14
 FLOW_STAMPS := $(FLOW_OUT)/stamps
 FLOW_LOGS := $(FLOW_OUT)/logs
 FLOW_ORFS_RESULTS := $(FLOW_OUT)/results/asap7/skiathos_ssa/base
