@@ -116,7 +116,7 @@ check-floorplan: $(FLOORPLAN_ODB) $(PLACED_ODB)
 	done
 
 check-floorplan-final: $(FINAL_DEF)
-	python3 scripts/check_floorplan.py --outline $(FROZEN_OUTLINE) $(FINAL_DEF)
+	python3 scripts/check_floorplan.py --routed --outline $(FROZEN_OUTLINE) $(FINAL_DEF)
 
 # Layout picture of the placement
 $(FLOW_OUT)/3_3_scan_stitch.png: $(PLACED_ODB) flow/picture.py

@@ -163,11 +163,11 @@ def component_box(component, masters, dbu):
     return Box(x, y, x + width * dbu, y + height * dbu)
 
 
-def trace_chains(design, masters, depth=4):
+def trace_chains(design, masters, depth=16):
     """Follows each scan_in port from scan input to scan input to a scan_out port.
 
-    Between two stages the path may pass a few combinational cells (buffers, inverters, the test_mode
-    gate at scan_out). Returns (port, scan_out reached or None, scan flops passed) for each chain."""
+    Between two stages the path may pass a few combinational cells (hold buffers, inverters, the
+    test_mode gate at scan_out). Returns (port, scan_out reached or None, scan flops passed) for each chain."""
     loads = {}
     driven = {}
     for name, net in design["nets"].items():
@@ -224,6 +224,8 @@ def main():
     parser.add_argument("--flow", default="flow", help="folder of the flow's Tcl stages")
     parser.add_argument("--before-stitch", action="store_true",
                         help="the DEF is from before the scan stitch, so its chains are not judged")
+    parser.add_argument("--routed", action="store_true",
+                        help="the DEF is routed and filled: fill is left out and utilization is reported, not judged")
     parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
                         help="die size in um fixed at RTL freeze, which the die must equal")
     arguments = parser.parse_args()
@@ -298,11 +300,16 @@ def main():
         area = master["size"][0] * master["size"][1] * dbu * dbu
         if "WELLTAP" in master["class"] or "ENDCAP" in master["class"]:
             taps_area += area
-        else:
+        elif "SPACER" not in master["class"]:
             cells_area += area
     utilization = cells_area / (rows_area - taps_area)
-    check.expect(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
-                 f"{100 * utilization:.1f}% of the L's free rows (target {100 * TARGET_UTILIZATION:.0f}%)")
+    # The target holds for the starting placement. The clock tree and repair add cells after it, so a
+    # routed layout only reports its figure.
+    if arguments.routed:
+        print(f"INFO utilization: {100 * utilization:.1f}% of the L's free rows after routing, fill left out")
+    else:
+        check.expect(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
+                     f"{100 * utilization:.1f}% of the L's free rows (target {100 * TARGET_UTILIZATION:.0f}%)")
 
     # Pin sides
     def on_edge(pin, edge):
