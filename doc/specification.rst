@@ -360,9 +360,10 @@ show the L, so that the chip sees the notch as free. No stage writes it yet.
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The outline is fixed from RTL freeze on and never grows. A later RTL change
-needs a reason from a report, a review or a failing test, and it must fit the
-outline below.
+RTL freeze was declared with the first full pass to GDS (run ``route-3``).
+The outline is fixed from then on and never grows, and the floorplan check
+holds every placed layout to its die size. A later RTL change needs a reason
+from a report, a review or a failing test, and it must fit the outline below.
 
 Coordinates are in um from the die's southwest corner. The notch's west edge
 lies a third of the width in from the east edge, on the 0.054 um site grid,
@@ -642,8 +643,11 @@ the earliest register that launches into it. The SRAM thus leads its launching
 registers, which gives its inputs room for their 50 ps hold (DR-11). Each bank
 channel also keeps room for hold buffers.
 
-Trunks, the clock nets that drive no register, get a non-default rule of
-double width and double spacing on M4 to M7. Up to the tree the clocks are
+Trunks, the clock nets that drive no register, get double spacing on M4 to
+M7. The tree stage also gives them double width, which global routing
+reserves, but detailed routing routes them at the default width, because the
+kit's M2 to M7 take rectangles only and a wide wire breaks that rule where it
+meets a via. Up to the tree the clocks are
 ideal. Once the tree stands, the stage reads the constraints again, so the
 port budgets count from the registers' mean clock arrival.
 
@@ -860,7 +864,14 @@ ports can catch either:
 Coverage is 100% of lines and 99.4% of branches. The two branches not reached
 are the reset synchronizer's test-mode bypass, which the functional bench
 never selects, and a directory branch for a split kind that the splitter never
-sends.
+sends. No exclusion is used. The coverage and mutant checks run in CI
+from RTL freeze on.
+
+Every run of the bench also passes on the synthesized netlist and on the
+routed netlist of run ``route-3``, from three random starts and from all
+ones, in the sign-off tool's gate-level check. The routed netlist also passes
+the scan shift check through all eight chains and the four-state run after
+reset.
 
 Two Murphi models run with ``make model``, outside CI. The tile lifecycle model
 has two slots, one lane, three columns and two stripes, and checks ownership,

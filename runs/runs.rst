@@ -1,7 +1,9 @@
 Runs
 ====
 
-One row per run of the flow. Setup figures are at SS with OCV and uncertainty,
+One row per run of the flow. The main figures of the last whole sign-off run
+stand in ``runs/signoff.csv``, which ``make signoff SIGNOFF_FLAGS=--record``
+writes and the sign-off tool's record check compares against. Setup figures are at SS with OCV and uncertainty,
 hold at FF. Before the clock tree, clocks are ideal. Area is standard-cell area
 without the SRAMs.
 
@@ -63,3 +65,36 @@ without the SRAMs.
      - 59,326
      - 8,321
      - Clock tree and routing trial
+   * - route-1
+     - 5571ebc
+     - global route; detailed route stopped in its seventh pass at 98 min
+     - +1.2
+     - 0
+     - +9.5
+     - 0
+     - 914, falling slowly
+     - 65,095
+     - 9,805
+     - First full pass
+   * - route-2
+     - 37b1b00, from route-1's global route
+     - detailed route, clean in 57 min; stage failed before writing
+     -
+     -
+     -
+     - 0
+     - 0
+     - 65,095
+     - 9,805
+     - First full pass
+   * - route-3
+     - a5805b2, from route-1's global route
+     - GDS and the whole sign-off
+     - +23.4
+     - 0
+     - +0.2
+     - 0
+     - 0 router markers, 0 DRC beyond stock
+     - 65,095
+     - 9,805
+     - First full pass
