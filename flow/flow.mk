@@ -4,6 +4,7 @@
 FLOW_OUT := build/flow
 FLOW_THREADS ?= 4
 FLOW_ROUTE_THREADS ?= 14
+FLOW_GRT_THREADS ?= 8
 FLOW_STAMPS := $(FLOW_OUT)/stamps
 FLOW_LOGS := $(FLOW_OUT)/logs
 FLOW_ORFS_RESULTS := $(FLOW_OUT)/results/asap7/skiathos_ssa/base
@@ -61,11 +62,12 @@ $(SYNTH_NETLIST): $(FLOW_STAMPS)/synth.sha
 	cp $(FLOW_ORFS_RESULTS)/1_2_yosys.v $@
 
 # OpenROAD stages
-# Routing stages may take more threads than the others.
+# Routing stages may take more threads than the others. Global routing keeps the eight that its
+# recorded run had.
 FLOW_OPENROAD = env FLOW_OUT=$(FLOW_OUT) SYNTH_NETLIST=$(SYNTH_NETLIST) CTS_INPUT=$(CTS_INPUT) \
   openroad -no_init -no_splash -threads $(or $(FLOW_THREADS_$*),$(FLOW_THREADS)) -exit
 FLOW_COMMON := flow/common.tcl constraints/func.sdc
-FLOW_THREADS_5_1_global_route := $(FLOW_ROUTE_THREADS)
+FLOW_THREADS_5_1_global_route := $(FLOW_GRT_THREADS)
 FLOW_THREADS_5_2_detail_route := $(FLOW_ROUTE_THREADS)
 FLOW_SETTINGS_4_1_cts := $(CTS_INPUT)
 
