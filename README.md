@@ -18,8 +18,8 @@ sit in two groups of mirrored pairs.
 **Status: not signed off.** The first full pass has run from RTL to GDS, and
 the whole sign-off run on it gives SIGNOFF OPEN: 25 checks passed, and three
 items are open, static IR drop, clock slew on one leaf and the scan output
-ports' missing buffers (`signoff/pending`). The Vt recovery pass has not run. The RTL is
-frozen, with the outline below.
+ports' missing buffers (`signoff/pending`). The Vt recovery pass has not run.
+The RTL is frozen, with the outline below.
 
 ## RTL freeze
 
@@ -32,8 +32,10 @@ RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from run `route-3` and its sign-off run, at commit a5805b2 for
-the layout, unless the table says otherwise. Paths and power that touch the
+Every figure is from run `route-3`: its layout was built at commit a5805b2,
+and its sign-off run and own checks (`make signoff`) ran with the checks,
+configuration and open items of commit 88f609b. The bench figures come from
+that sign-off run too. Paths and power that touch the
 SRAMs are estimates, because their timing and power views are abstract and
 typical only.
 
@@ -50,7 +52,7 @@ typical only.
 | Scan | 8 chains, 0 to 6 core (balanced), 7 APB | 1,710 / 1,709 / 515 flops; the shift check passes on the routed netlist | `make check-final` |
 | Routing | signals on M1 to M7, power on M8 and M9 | signals on M2 to M7, 0 router markers, DRC and LVS clean | signoff `routing`, `drc`, `lvs` |
 | Static IR drop | 3% per rail at TT, 3 mW per SRAM | 5.99% VDD, 6.09% VSS: **not met** | signoff `ir` |
-| Clock slew | Liberty's limits | 81.5 ps on 16 pins against 60 ps: **not met** | signoff `clocks` |
+| Clock slew | 60 ps at clock pins (sign-off) | 81.5 ps on 16 pins against 60 ps: **not met** | signoff `clocks` |
 | Port buffers | a buffer at every port | eight `scan_out` ports without: **not met** | signoff `electrical` |
 | Power | | 99.6 mW on the workload, 1.21 mW leakage (estimate) | signoff `power` |
 | Vt mix | SLVT at most 28%, RVT at least 35% after recovery | before recovery: 28.7% LVT, 17.4% SLVT, 53.8% RVT; TT leakage 1.159 mW | `make check-final-vt` |
