@@ -171,7 +171,10 @@ stage, a stronger driver or a split for the ``rd_q`` leaf of bank 6, a denser
 M8 and M9 mesh over the quadrant under the notch with the SRAM straps tied to
 it, and a scan stitch along the clock leaves to shed most of the hold
 buffers. These change the stitch, the tree and the grid, so the next pass
-starts again from the floorplan.
+starts again from the floorplan. The spacing-only trunk rule then belongs in
+the clock tree stage, where the rule is made, so that global routing sees it
+too; it sits in the detailed route stage now only so that route-3 could start
+from route-1's global route.
 
 Clock tree
 ----------
