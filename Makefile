@@ -4,15 +4,24 @@ CONFIG := signoff/skiathos_ssa.toml
 JOBS ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all ci bench function early model signoff clean
+.PHONY: all ci ci-function ci-flow bench function early model signoff clean
 
 all: place
 
 -include flow/flow.mk
 
 # Test command of the README: function checks, the flow through global
-# placement, the early sign-off run and the floorplan check
-ci: function four-state place early check-floorplan check-scan
+# placement, the early sign-off run and the floorplan check. The function checks run beside the
+# flow, which takes its own four threads.
+CI_FUNCTION_JOBS ?= 6
+
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-flow
+
+ci-function:
+	$(MAKE) --no-print-directory function JOBS=$(CI_FUNCTION_JOBS)
+
+ci-flow: four-state place early check-floorplan check-scan
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff-function

@@ -61,6 +61,47 @@ proc port_registers {} {
   return [lsort [dict keys $registers]]
 }
 
+# Hold buffers by the kind of pin they serve: scan input, register file input or any other
+# (functional). A buffer whose loads are of several kinds counts as mixed.
+proc hold_buffer_kinds {} {
+  set counts [dict create scan_si 0 sram 0 functional 0 mixed 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {(^|/)hold\d+$} [$inst getName]]} {
+      continue
+    }
+    set kinds [dict create]
+    set queue [list [[$inst getFirstOutput] getNet]]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {[llength [$net getBTerms]]} {
+        dict set kinds functional 1
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[[$load getMaster] isBlock]} {
+          dict set kinds sram 1
+        } elseif {[regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+          lappend queue [[$load getFirstOutput] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+          dict set kinds scan_si 1
+        } else {
+          dict set kinds functional 1
+        }
+      }
+    }
+    if {[dict size $kinds] == 1} {
+      dict incr counts [lindex [dict keys $kinds] 0]
+    } else {
+      dict incr counts mixed
+    }
+  }
+  return $counts
+}
+
 proc clock_report {stage} {
   global flow_out
   # The path iterators below see only arrivals that a full search has found.
@@ -119,9 +160,12 @@ proc clock_report {stage} {
         }
       }
     }
-    puts $channel [format "sram %-36s fast_early %.1f earliest_launch %.1f lead %.1f slow_early %.1f" $macro \
-      [clock_arrival $pin fast min] [tcl::mathfunc::min {*}$launch] \
-      [expr {[tcl::mathfunc::min {*}$launch] - [clock_arrival $pin fast min]}] [clock_arrival $pin slow min]]
+    # The lead that the file's inputs need, from their worst hold slack, as the specification derives it
+    set lead [expr {[tcl::mathfunc::min {*}$launch] - [clock_arrival $pin fast min]}]
+    set hold [tcl::mathfunc::min {*}[lmap input [get_pins $macro/*_in*] {get_property $input slack_min}]]
+    puts $channel [format "sram %-36s fast_early %.1f earliest_launch %.1f lead %.1f slow_early %.1f hold %.1f lead_needed %.1f" \
+      $macro [clock_arrival $pin fast min] [tcl::mathfunc::min {*}$launch] $lead [clock_arrival $pin slow min] \
+      $hold [expr {$lead - $hold / 1.105 + 5.0}]]
   }
 
   # Port registers against the mean, midway between early and late at each corner
@@ -153,6 +197,9 @@ proc clock_report {stage} {
     incr count
   }
   puts $channel [format "port_registers %d clk_worst_off_mean_ps %.1f at %s over_limit %d" $count $worst $worst_pin $over]
+  set kinds [hold_buffer_kinds]
+  puts $channel [format "hold_buffers scan_si %d sram %d functional %d mixed %d" \
+    [dict get $kinds scan_si] [dict get $kinds sram] [dict get $kinds functional] [dict get $kinds mixed]]
   close $channel
   puts [exec cat $flow_out/reports/$stage.clock.txt]
 }

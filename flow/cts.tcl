@@ -3,12 +3,18 @@
 
 source flow/common.tcl
 source flow/clock_report.tcl
+source flow/scan_order.tcl
 load_stage $::env(CTS_INPUT).odb
 
 set block [ord::get_db_block]
 set clock_buffer BUFx12_ASAP7_75t_L
 set sram_lead 25.0
 set hold_margin 5.0
+
+proc location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
 
 # Clock wires
 # The platform's clock estimate is 51 ohm/um, well above M5's, where the trunks run.
@@ -33,6 +39,51 @@ repair_clock_inverters
 # put the shot input registers 35 ps behind the mean arrival.
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
   -sink_clustering_size 20 -sink_clustering_max_diameter 25 -repair_clock_nets -apply_ndr none
+
+# Leaf buffers beside their registers
+# A branch point of the tree can fall on a register file, and legalization then pushes the leaf
+# buffer out of the file's halo, up to 50 um from its registers. In route-3 one such bank leaf had
+# 81.5 ps of clock slew at TT against the 60 ps limit. A leaf buffer more than leaf_reach from the
+# middle of its loads moves there, and the longer wire goes to the net above, which drives few pins.
+set leaf_reach 10.0
+set moved_leaves 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr loads
+    if {![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$registers == 0} {
+    continue
+  }
+  set buffer [$driver getInst]
+  lassign [location $driver] x y
+  set middle_x [expr {$sum_x / $loads}]
+  set middle_y [expr {$sum_y / $loads}]
+  if {abs($middle_x - $x) + abs($middle_y - $y) > $leaf_reach} {
+    set master [$buffer getMaster]
+    $buffer setLocation [ord::microns_to_dbu [expr {$middle_x - [ord::dbu_to_microns [$master getWidth]] / 2.0}]] \
+      [ord::microns_to_dbu [expr {$middle_y - [ord::dbu_to_microns [$master getHeight]] / 2.0}]]
+    incr moved_leaves
+  }
+}
+puts "leaf buffers moved to their loads: $moved_leaves"
+detailed_placement
 estimate_parasitics -placement
 
 # Arrivals
@@ -44,11 +95,6 @@ proc early_arrival {pin} {
 
 proc late_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
-}
-
-proc location {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
 # Ungated clock nets
@@ -192,6 +238,17 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# Scan chains along the tree
+# The longer chain nets are repaired like any other, with the scan pins' case analysis lifted as in
+# the scan stitch stage.
+restitch_chains $flow_out/reports/3_3_scan_chains.txt $flow_out/reports/4_1_scan_chains.txt
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+read_constraints
+detailed_placement
+estimate_parasitics -placement
 report_stage 4_0_tree_before_repair
 
 # Timing repair
@@ -207,16 +264,15 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Clock net rules
-# Trunks, the nets that drive no register, get double width and spacing on the clock layers.
+# Trunks, the nets that drive no register, keep double spacing on the clock layers at the default
+# width. M2 to M7 take rectangles only, and a double-width trunk breaks that rule wherever it meets a
+# via or turns: the first route kept 921 such markers on clock nets after five passes.
 set tech [ord::get_db_tech]
-set widths {}
 set spacings {}
 foreach layer {M4 M5 M6 M7} {
-  set tech_layer [$tech findLayer $layer]
-  lappend widths $layer [expr {2 * [ord::dbu_to_microns [$tech_layer getWidth]]}]
-  lappend spacings $layer [expr {2 * [ord::dbu_to_microns [$tech_layer getSpacing]]}]
+  lappend spacings $layer [expr {2 * [ord::dbu_to_microns [[$tech findLayer $layer] getSpacing]]}]
 }
-create_ndr -name clock_trunk -width $widths -spacing $spacings
+create_ndr -name clock_trunk -spacing $spacings
 set trunks 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -236,13 +292,14 @@ foreach net [$block getNets] {
     incr trunks
   }
 }
-puts "clock trunks with double width and spacing: $trunks"
+puts "clock trunks with double spacing: $trunks"
 
 report_stage 4_1_cts
 clock_report 4_1_cts
 set channel [open $flow_out/reports/4_1_cts.txt a]
 puts $channel "hold_buffers $hold_buffers"
 puts $channel "clock_trunks_with_rule $trunks"
+puts $channel "leaf_buffers_moved $moved_leaves"
 puts $channel [join $branch_report \n]
 close $channel
 write_db $flow_out/4_1_cts.odb

@@ -4,24 +4,7 @@ source flow/common.tcl
 set ::clock_tree_built 1
 load_stage 5_1_global_route.odb
 
-# Clock trunk rule
-# M2 to M7 take rectangles only, and a double-width trunk breaks that rule wherever it meets a via or
-# turns. The first route kept 921 such markers on clock nets after five passes, so the trunks keep
-# double spacing at the default width.
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set spacings {}
-foreach layer {M4 M5 M6 M7} {
-  lappend spacings $layer [expr {2 * [ord::dbu_to_microns [[$tech findLayer $layer] getSpacing]]}]
-}
-create_ndr -name clock_trunk_spacing -spacing $spacings
-set spacing_rule [$block findNonDefaultRule clock_trunk_spacing]
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
-    $net setNonDefaultRule $spacing_rule
-  }
-}
 
 # Routing
 detailed_route -output_drc $flow_out/reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1

@@ -5,6 +5,7 @@ FLOW_OUT := build/flow
 FLOW_THREADS ?= 4
 FLOW_ROUTE_THREADS ?= 14
 FLOW_GRT_THREADS ?= 8
+FLOW_GPL_THREADS ?= 8
 FLOW_STAMPS := $(FLOW_OUT)/stamps
 FLOW_LOGS := $(FLOW_OUT)/logs
 FLOW_ORFS_RESULTS := $(FLOW_OUT)/results/asap7/skiathos_ssa/base
@@ -27,9 +28,10 @@ CTS_INPUT ?= 3_3_scan_stitch
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
 place: $(PLACED_ODB)
-cts: $(CTS_ODB)
+cts: $(CTS_ODB) $(FLOW_OUT)/reports/4_1_cts.leaf_slew.txt
 route: $(ROUTED_ODB)
-final: $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(FLOW_OUT)/final.png
+final: $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(FLOW_OUT)/final.png $(FLOW_OUT)/final_units.png \
+  $(FLOW_OUT)/reports/6_1_fill.leaf_slew.txt
 picture: $(FLOW_OUT)/3_3_scan_stitch.png
 
 # Content stamps
@@ -67,6 +69,7 @@ $(SYNTH_NETLIST): $(FLOW_STAMPS)/synth.sha
 FLOW_OPENROAD = env FLOW_OUT=$(FLOW_OUT) SYNTH_NETLIST=$(SYNTH_NETLIST) CTS_INPUT=$(CTS_INPUT) \
   openroad -no_init -no_splash -threads $(or $(FLOW_THREADS_$*),$(FLOW_THREADS)) -exit
 FLOW_COMMON := flow/common.tcl constraints/func.sdc
+FLOW_THREADS_3_1_global_place := $(FLOW_GPL_THREADS)
 FLOW_THREADS_5_1_global_route := $(FLOW_GRT_THREADS)
 FLOW_THREADS_5_2_detail_route := $(FLOW_ROUTE_THREADS)
 FLOW_SETTINGS_4_1_cts := $(CTS_INPUT)
@@ -78,11 +81,12 @@ $(FLOW_STAMPS)/2_4_pdn.sha: $(FLOW_OUT)/2_3_pins.odb $(FLOW_COMMON) flow/pdn.tcl
 $(FLOW_STAMPS)/2_5_scan_swap.sha: $(FLOW_OUT)/2_4_pdn.odb $(FLOW_COMMON) flow/scan_swap.tcl
 $(FLOW_STAMPS)/3_1_global_place.sha: $(FLOW_OUT)/2_5_scan_swap.odb $(FLOW_COMMON) flow/global_place.tcl
 $(FLOW_STAMPS)/3_2_detail_place.sha: $(FLOW_OUT)/3_1_global_place.odb $(FLOW_COMMON) flow/detail_place.tcl
-$(FLOW_STAMPS)/4_1_cts.sha: $(FLOW_OUT)/$(CTS_INPUT).odb $(FLOW_COMMON) flow/cts.tcl flow/clock_report.tcl
+$(FLOW_STAMPS)/4_1_cts.sha: $(FLOW_OUT)/$(CTS_INPUT).odb $(FLOW_COMMON) flow/cts.tcl flow/clock_report.tcl \
+  flow/scan_order.tcl flow/scan_common.tcl
 $(FLOW_STAMPS)/5_1_global_route.sha: $(CTS_ODB) $(FLOW_COMMON) flow/global_route.tcl flow/clock_report.tcl
 $(FLOW_STAMPS)/5_2_detail_route.sha: $(FLOW_OUT)/5_1_global_route.odb $(FLOW_COMMON) flow/detail_route.tcl
 $(FLOW_STAMPS)/6_1_fill.sha: $(ROUTED_ODB) $(FLOW_COMMON) flow/finish.tcl flow/clock_report.tcl
-$(FLOW_STAMPS)/3_3_scan_stitch.sha: $(FLOW_OUT)/3_2_detail_place.odb $(FLOW_COMMON) flow/scan_stitch.tcl
+$(FLOW_STAMPS)/3_3_scan_stitch.sha: $(FLOW_OUT)/3_2_detail_place.odb $(FLOW_COMMON) flow/scan_stitch.tcl flow/scan_common.tcl
 
 $(FLOW_OUT)/2_1_floorplan.odb: FLOW_SCRIPT := flow/floorplan.tcl
 $(FLOW_OUT)/2_2_macros.odb: FLOW_SCRIPT := flow/macros.tcl
@@ -103,6 +107,12 @@ $(FLOW_OUT)/%.odb: $(FLOW_STAMPS)/%.sha
 	rm -f $@
 	set -o pipefail; /usr/bin/time -f '$* %e s' -o $(FLOW_LOGS)/$*.time \
 	  $(FLOW_OPENROAD) $(FLOW_SCRIPT) 2>&1 | tee $(FLOW_LOGS)/$*.log
+	test -f $@
+
+# Clock-pin slew of every leaf at TT, after the tree and on the final database
+$(FLOW_OUT)/reports/%.leaf_slew.txt: $(FLOW_OUT)/%.odb flow/clock_slew.tcl constraints/func.sdc
+	set -o pipefail; env FLOW_OUT=$(FLOW_OUT) SLEW_STAGE=$* openroad -no_init -no_splash -threads $(FLOW_THREADS) \
+	  -exit flow/clock_slew.tcl 2>&1 | tee $(FLOW_LOGS)/$*.leaf_slew.log
 	test -f $@
 
 # Floorplan check
@@ -171,6 +181,10 @@ $(FINAL_GDS): $(FINAL_DEF) $(FLOW_LYT)
 $(FLOW_OUT)/final.png: $(FINAL_DEF) flow/picture.py
 	klayout -b -r flow/picture.py -rd def_file=$(FINAL_DEF) -rd png=$@
 
+# Layout picture with the cells coloured by unit, for the README
+$(FLOW_OUT)/final_units.png: $(FINAL_DEF) flow/unit_picture.py
+	klayout -b -r flow/unit_picture.py -rd def_file=$(FINAL_DEF) -rd png=$@
+
 # Own checks of the final database
 # Scan shift through every chain and the four-state run after reset, on the routed netlist, and the
 # Vt mix with TT leakage. The bad cases of each check run in CI.
@@ -178,7 +192,7 @@ $(FLOW_OUT)/final.png: $(FINAL_DEF) flow/picture.py
 check-final: check-final-scan check-final-four-state check-final-vt check-floorplan-final
 
 check-final-scan: $(FINAL_NETLIST)
-	python3 scripts/scan_shift_check.py --netlist $(FINAL_NETLIST) --chains $(FLOW_OUT)/reports/3_3_scan_chains.txt \
+	python3 scripts/scan_shift_check.py --netlist $(FINAL_NETLIST) --chains $(FLOW_OUT)/reports/4_1_scan_chains.txt \
 	  --build build/scan/shift_check_final
 
 check-final-four-state: $(FINAL_NETLIST)

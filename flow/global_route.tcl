@@ -1,12 +1,14 @@
 # Global routing, then electrical and timing repair on the routed estimates
 
 source flow/common.tcl
+source flow/clock_report.tcl
 set ::clock_tree_built 1
 load_stage 4_1_cts.odb
 
 set block [ord::get_db_block]
 # Hold margin for the step from routed estimates to extracted parasitics
-set hold_margin 10.0
+# Route-3 repaired with 10 ps here and kept only 0.2 ps at FF on a shot input register after extraction.
+set hold_margin 15.0
 set congestion $flow_out/reports/5_1_congestion.rpt
 
 # Layer capacity
@@ -48,5 +50,8 @@ estimate_parasitics -global_routing
 report_stage 5_1_global_route
 set channel [open $flow_out/reports/5_1_global_route.txt a]
 puts $channel "hold_buffers $hold_buffers"
+set kinds [hold_buffer_kinds]
+puts $channel [format "hold_buffers_by_kind scan_si %d sram %d functional %d mixed %d" \
+  [dict get $kinds scan_si] [dict get $kinds sram] [dict get $kinds functional] [dict get $kinds mixed]]
 close $channel
 write_db $flow_out/5_1_global_route.odb

@@ -1,7 +1,8 @@
 # Scan chains: seven balanced chains over the core clock's flops and one over the APB clock's,
-# each stitched by location from scan_in[i] to scan_out[i] through a test_mode gate
+# each stitched by location from scan_in[i] to scan_out[i] through a test_mode gate and a port buffer
 
 source flow/common.tcl
+source flow/scan_common.tcl
 
 # SCAN_STITCH_INPUT may name another input stage, such as 3_1_global_place.
 load_stage [expr {[info exists ::env(SCAN_STITCH_INPUT)] ? $::env(SCAN_STITCH_INPUT) : "3_2_detail_place"}].odb
@@ -11,6 +12,7 @@ set db [ord::get_db]
 set site_width [ord::microns_to_dbu 0.054]
 set core_chains 7
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set port_buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 set inverter_master [$db findMaster INVx1_ASAP7_75t_L]
 
 # Bands six rows high gave the shortest chains among heights of one to twelve rows.
@@ -47,46 +49,6 @@ proc clock_port {net} {
   error "clock net $start reaches no clock port"
 }
 
-# Buffers
-# Placement may buffer a flop's QN net, and with it the SI that the swap looped back to QN.
-proc is_buffer {inst} {
-  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
-}
-
-proc driver_through_buffers {net} {
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
-      return $driver
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return NULL
-}
-
-# Removes a buffer or tie cell that drives nothing, then its drivers that drive nothing in turn.
-proc remove_unloaded {inst} {
-  set output [$inst getFirstOutput]
-  set net [$output getNet]
-  if {!([is_buffer $inst] || [string match TIE* [[$inst getMaster] getName]])} {
-    return
-  }
-  if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
-    return
-  }
-  set input [expr {[is_buffer $inst] ? [[$inst findITerm A] getNet] : "NULL"}]
-  odb::dbInst_destroy $inst
-  if {$net ne "NULL"} {
-    odb::dbNet_destroy $net
-  }
-  if {$input ne "NULL"} {
-    set driver [$input getFirstOutput]
-    if {$driver ne "NULL"} {
-      remove_unloaded [$driver getInst]
-    }
-  }
-}
-
 # Flops
 # Until the stitch, SI takes the flop's own QN, directly or through buffers.
 set domain_flops [dict create clk {} apb_pclk {}]
@@ -116,11 +78,6 @@ foreach inst [$block getInsts] {
 # Units
 # A synchronizer's first stage (meta) and its second stage (q) travel as one unit, so that meta
 # feeds only its own q and never ends a chain. A unit is {x y instances}.
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 proc make_units {insts} {
   set second_stages [dict create]
   foreach inst $insts {
@@ -236,16 +193,6 @@ foreach strip [split_strips [make_units [dict get $domain_flops clk]] $core_chai
 }
 lappend chains [list apb_pclk [strip_order [make_units [dict get $domain_flops apb_pclk]]]]
 
-# A new cell goes near a point inside the core, and legalization finds its site.
-proc place_near {inst x y} {
-  global site_width
-  set core [[ord::get_db_block] getCoreArea]
-  set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], $x))}]
-  set y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], $y))}]
-  $inst setLocation [expr {$x / $site_width * $site_width}] $y
-  $inst setPlacementStatus PLACED
-}
-
 # Stitch
 # SDFH has only QN, so every stage inverts. A chain of odd length ends on an inverter, and every
 # scan_out then shows scan_in delayed by the chain's length.
@@ -305,9 +252,14 @@ foreach chain $chains {
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $test_mode
-  [$gate findITerm Y] connect $port_net
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm Y] connect $gated_net
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $port_net
   set pin [[lindex [$port getBPins] 0] getBBox]
   place_near $gate [expr {([$pin xMin] + [$pin xMax]) / 2}] [$pin yMax]
+  place_near $buffer [expr {([$pin xMin] + [$pin xMax]) / 2}] [$pin yMax]
 
   puts $report "chain $index clock $clock length $length inverted 0"
   set position 0
