@@ -39,7 +39,7 @@ model:
 # fails if any of them failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: final
+signoff: final views
 	status=0; \
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff-full || status=1; \
 	$(MAKE) --no-print-directory -k check-final || status=1; \

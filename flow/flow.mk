@@ -31,7 +31,7 @@ place: $(PLACED_ODB)
 cts: $(CTS_ODB) $(FLOW_OUT)/reports/4_1_cts.leaf_slew.txt
 route: $(ROUTED_ODB)
 final: $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(FLOW_OUT)/final.png $(FLOW_OUT)/final_units.png \
-  $(FLOW_OUT)/reports/6_1_fill.leaf_slew.txt
+  $(FLOW_OUT)/reports/4_1_cts.leaf_slew.txt $(FLOW_OUT)/reports/6_1_fill.leaf_slew.txt
 picture: $(FLOW_OUT)/3_3_scan_stitch.png
 
 # Content stamps
@@ -185,11 +185,82 @@ $(FLOW_OUT)/final.png: $(FINAL_DEF) flow/picture.py
 $(FLOW_OUT)/final_units.png: $(FINAL_DEF) flow/unit_picture.py
 	klayout -b -r flow/unit_picture.py -rd def_file=$(FINAL_DEF) -rd png=$@
 
+# Hand-off views
+# Every view comes from the final database and the flow's SPEF, in an OpenROAD session of its own, and
+# each Liberty corner has its own session with only that corner loaded. ASAP7 has one extraction rules
+# file, so there is one SPEF. The register files stay empty cells in the GDS, as the kit gives them.
+VIEWS_OUT := $(FLOW_OUT)/views
+VIEWS_WORK := $(FLOW_OUT)/views_work
+VIEWS_SPEF := $(FLOW_OUT)/6_1_fill.spef
+VIEWS_MODEL_SDC := $(VIEWS_WORK)/func_model.sdc
+VIEWS_COMMON := flow/views_common.tcl $(FINAL_ODB)
+VIEWS := $(addprefix $(VIEWS_OUT)/skiathos_ssa,.gds .lef .v .physical.v .spef .func.sdc .scan_shift.sdc _ss.lib _ff.lib)
+
+.PHONY: views check-views
+views: $(VIEWS)
+
+# One session: log name, environment, script. A failed session leaves no view, so the next run
+# starts it again.
+views_session = set -o pipefail; mkdir -p $(VIEWS_OUT) $(FLOW_LOGS); \
+  /usr/bin/time -f 'views_$(1) %e s' -o $(FLOW_LOGS)/views_$(1).time \
+  env VIEWS_ODB=$(FINAL_ODB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_OUT=$(VIEWS_OUT) VIEWS_WORK=$(VIEWS_WORK) $(2) \
+  openroad -no_init -no_splash -threads 2 -exit $(3) 2>&1 | tee $(FLOW_LOGS)/views_$(1).log
+
+$(VIEWS_OUT)/skiathos_ssa.gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_OUT)/skiathos_ssa.spef: $(FINAL_ODB)
+	@mkdir -p $(@D)
+	cp $(VIEWS_SPEF) $@
+
+$(VIEWS_OUT)/skiathos_ssa.lef: $(VIEWS_COMMON) flow/views_lef.tcl
+	$(call views_session,lef,,flow/views_lef.tcl)
+
+$(VIEWS_OUT)/skiathos_ssa.v: $(VIEWS_COMMON) flow/views_netlist.tcl
+	$(call views_session,netlist,,flow/views_netlist.tcl)
+
+$(VIEWS_OUT)/skiathos_ssa.physical.v: $(VIEWS_OUT)/skiathos_ssa.v
+	test -f $@
+
+$(VIEWS_OUT)/skiathos_ssa.%.sdc: constraints/%.sdc $(VIEWS_COMMON) flow/views_sdc.tcl
+	$(call views_session,sdc_$*,VIEWS_MODE=$*,flow/views_sdc.tcl)
+
+# The Liberty views are written from a copy of the functional constraints without drivers and loads.
+$(VIEWS_MODEL_SDC): constraints/func.sdc flow/views_model_sdc.tcl
+	@mkdir -p $(@D)
+	tclsh flow/views_model_sdc.tcl $< $@
+
+$(VIEWS_OUT)/skiathos_ssa_ss.lib: VIEWS_CORNER := slow
+$(VIEWS_OUT)/skiathos_ssa_ff.lib: VIEWS_CORNER := fast
+$(VIEWS_OUT)/skiathos_ssa_%.lib: $(VIEWS_MODEL_SDC) $(VIEWS_COMMON) flow/views_liberty.tcl
+	$(call views_session,liberty_$*,VIEWS_CORNER=$(VIEWS_CORNER) VIEWS_MODEL_SDC=$(VIEWS_MODEL_SDC),flow/views_liberty.tcl)
+
+# Views check
+# The views must pass, and each bad case must fail on its own defect: an arc moved by 50 ps, the
+# notch obstructed, a tile pin on the west edge, an abstract of five pins, and constraints that need
+# the project's Tcl.
+views_bad_case = status=0; python3 scripts/check_views.py --views $(VIEWS_OUT) --work $(VIEWS_WORK)/bad_$(1) $(2) \
+  > $(VIEWS_WORK)/bad_$(1).out 2>&1 || status=$$?; cat $(VIEWS_WORK)/bad_$(1).out; \
+  test $$status -eq 1 && grep -qF '$(3)' $(VIEWS_WORK)/bad_$(1).out \
+    || { echo "views check: the bad case $(1) was not caught"; exit 1; }
+VIEWS_BAD := tests/cases/views_bad
+
+check-views: $(VIEWS)
+	python3 scripts/check_views.py --views $(VIEWS_OUT) --spef $(VIEWS_SPEF) --model-sdc $(VIEWS_MODEL_SDC) \
+	  --work $(VIEWS_WORK)/check
+	$(call views_bad_case,arc,--only liberty --corners slow --liberty slow=$(VIEWS_BAD)/skiathos_ssa_ss.lib \
+	  --reference slow=$(VIEWS_BAD)/flat_slow.json,s_axis_shot_tdata[0] setup rise is -22.702 ps)
+	$(call views_bad_case,notch,--only lef --lef $(VIEWS_BAD)/notch_obstructed.lef,M5: 1 obstructions inside the notch)
+	$(call views_bad_case,side,--only lef --lef $(VIEWS_BAD)/tile_pin_west.lef,m_axis_tile_tdata[0] is on the west side)
+	$(call views_bad_case,ports,--only ports --lef $(VIEWS_BAD)/tile_pin_west.lef,Liberty slow ports differ from the LEF)
+	$(call views_bad_case,sdc,--only sdc --modes func --sdc func=$(VIEWS_BAD)/skiathos_ssa.func.sdc,invalid command name "at_mean_arrival")
+
 # Own checks of the final database
-# Scan shift through every chain and the four-state run after reset, on the routed netlist, and the
-# Vt mix with TT leakage. The bad cases of each check run in CI.
+# Scan shift through every chain and the four-state run after reset, on the routed netlist, the
+# Vt mix with TT leakage, and the hand-off views. The bad cases of the first three run in CI too.
 .PHONY: check-final check-final-scan check-final-four-state check-final-vt check-floorplan-final
-check-final: check-final-scan check-final-four-state check-final-vt check-floorplan-final
+check-final: check-final-scan check-final-four-state check-final-vt check-floorplan-final check-views
 
 check-final-scan: $(FINAL_NETLIST)
 	python3 scripts/scan_shift_check.py --netlist $(FINAL_NETLIST) --chains $(FLOW_OUT)/reports/4_1_scan_chains.txt \
