@@ -1,0 +1,145 @@
+# Abstract of the block: pins from the routed database, and the L drawn by obstructions
+# write_abstract_lef obstructs the whole bounding box, the notch too. The notch is left to the block
+# that sits there and must stay open, since the tile output pins face it. Every metal layer is
+# therefore obstructed over the L alone, with the pins and their spacing cut out.
+
+source flow/views_common.tcl
+set views_out $::env(VIEWS_OUT)
+set views_work $::env(VIEWS_WORK)
+file mkdir $views_out $views_work
+read_db $::env(VIEWS_ODB)
+
+set block [ord::get_db_block]
+set raw $views_work/skiathos_ssa.abstract.lef
+write_abstract_lef -bloat_occupied_layers $raw
+
+# Outline
+# The notch is the floorplan's obstruction in the die's northeast corner, and it must cover every
+# metal layer.
+set metal_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+set die [$block getDieArea]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set notch {}
+set notch_layers {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+    lappend notch_layers [[$box getTechLayer] getName]
+    set notch [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach layer $metal_layers {
+  if {$layer ni $notch_layers} {
+    error "no notch obstruction on $layer"
+  }
+}
+lassign $die_box die_x0 die_y0 die_x1 die_y1
+lassign $notch notch_x notch_y
+set outline [list [list $die_x0 $die_y0 $die_x1 $notch_y] [list $die_x0 $notch_y $notch_x $die_y1]]
+
+# Region minus holes, as rectangles
+# Bands between the y edges of every box, each band cut into x intervals, and equal intervals of
+# neighbouring bands merged upwards.
+proc subtract_boxes {region holes} {
+  set edges {}
+  foreach box [concat $region $holes] {
+    lappend edges [lindex $box 1] [lindex $box 3]
+  }
+  set edges [lsort -integer -unique $edges]
+  set open {}
+  set rects {}
+  foreach y0 [lrange $edges 0 end-1] y1 [lrange $edges 1 end] {
+    set spans {}
+    foreach box $region {
+      lassign $box x0 by0 x1 by1
+      if {$by0 <= $y0 && $by1 >= $y1} {
+        lappend spans [list $x0 $x1]
+      }
+    }
+    foreach box $holes {
+      lassign $box hx0 hy0 hx1 hy1
+      if {$hy0 > $y0 || $hy1 < $y1} {
+        continue
+      }
+      set cut {}
+      foreach span $spans {
+        lassign $span x0 x1
+        if {$hx1 <= $x0 || $hx0 >= $x1} {
+          lappend cut $span
+          continue
+        }
+        if {$hx0 > $x0} {
+          lappend cut [list $x0 $hx0]
+        }
+        if {$hx1 < $x1} {
+          lappend cut [list $hx1 $x1]
+        }
+      }
+      set spans $cut
+    }
+    set next {}
+    foreach span [lsort -integer -index 0 $spans] {
+      if {[dict exists $open $span]} {
+        dict set next $span [dict get $open $span]
+        dict unset open $span
+      } else {
+        dict set next $span $y0
+      }
+    }
+    dict for {span start} $open {
+      lappend rects [list [lindex $span 0] $start [lindex $span 1] $y0]
+    }
+    set open $next
+  }
+  dict for {span start} $open {
+    lappend rects [list [lindex $span 0] $start [lindex $span 1] [lindex $edges end]]
+  }
+  return $rects
+}
+
+# Pins by layer, each grown by its layer's spacing
+set pin_boxes {}
+foreach term [$block getBTerms] {
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [$box getTechLayer]
+      set space [$layer getSpacing]
+      dict lappend pin_boxes [$layer getName] [list [expr {[$box xMin] - $space}] [expr {[$box yMin] - $space}] \
+        [expr {[$box xMax] + $space}] [expr {[$box yMax] + $space}]]
+    }
+  }
+}
+
+set microns [expr {double([$block getDefUnits])}]
+set obstructions "  OBS\n"
+foreach layer $metal_layers {
+  set holes [expr {[dict exists $pin_boxes $layer] ? [dict get $pin_boxes $layer] : {}}]
+  append obstructions "    LAYER $layer ;\n"
+  foreach rect [subtract_boxes $outline $holes] {
+    append obstructions [format "      RECT %.3f %.3f %.3f %.3f ;\n" {*}[lmap value $rect {expr {$value / $microns}}]]
+  }
+}
+append obstructions "  END\n"
+
+# Final abstract
+# The stock abstract keeps its header and pins. It gains an origin and the symmetry that mirrored
+# placement needs, and its obstructions are replaced.
+set text [read_text $raw]
+set start [string first "\n  OBS\n" $text]
+set finish [string first "\nEND skiathos_ssa\n" $text]
+if {$start < 0 || $finish < $start} {
+  error "$raw: no obstruction section in the stock abstract"
+}
+set head [string range $text 0 $start]
+if {![regsub {\n  CLASS BLOCK ;\n} $head "\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  SYMMETRY X Y ;\n" head]} {
+  error "$raw: no CLASS BLOCK line"
+}
+set text "$head$obstructions[string range $text [expr {$finish + 1}] end]"
+
+# The abstract must read back as a library of its own before it becomes the view.
+set draft $views_work/skiathos_ssa.lef
+set channel [open $draft w]
+puts -nonewline $channel $text
+close $channel
+read_lef -library $draft
+write_view $views_out/skiathos_ssa.lef "# Generated by flow/views_lef.tcl from the routed database" $text
