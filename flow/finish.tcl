@@ -3,7 +3,7 @@
 source flow/common.tcl
 source flow/clock_report.tcl
 set ::clock_tree_built 1
-load_stage 5_2_detail_route.odb
+load_stage 5_3_vt_recover.odb
 
 # Fill
 # Every gap in the rows gets a filler, down to one site, and the taps stay where they are.

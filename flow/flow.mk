@@ -15,6 +15,7 @@ FLOORPLAN_ODB := $(FLOW_OUT)/2_5_scan_swap.odb
 PLACED_ODB := $(FLOW_OUT)/3_3_scan_stitch.odb
 CTS_ODB := $(FLOW_OUT)/4_1_cts.odb
 ROUTED_ODB := $(FLOW_OUT)/5_2_detail_route.odb
+RECOVERED_ODB := $(FLOW_OUT)/5_3_vt_recover.odb
 FINAL_ODB := $(FLOW_OUT)/results/final.odb
 FINAL_DEF := $(FLOW_OUT)/results/final.def
 FINAL_GDS := $(FLOW_OUT)/results/final.gds
@@ -23,13 +24,14 @@ FINAL_NETLIST := $(FLOW_OUT)/results/final.v
 # The clock tree starts from the last placement stage's database, named here without .odb.
 CTS_INPUT ?= 3_3_scan_stitch
 
-.PHONY: synth floorplan place cts route final picture check-floorplan check-scan flow-force
+.PHONY: synth floorplan place cts route recover final picture check-floorplan check-scan flow-force
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
 place: $(PLACED_ODB)
 cts: $(CTS_ODB) $(FLOW_OUT)/reports/4_1_cts.leaf_slew.txt
 route: $(ROUTED_ODB)
+recover: $(RECOVERED_ODB)
 final: $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(FLOW_OUT)/final.png $(FLOW_OUT)/final_units.png \
   $(FLOW_OUT)/reports/4_1_cts.leaf_slew.txt $(FLOW_OUT)/reports/6_1_fill.leaf_slew.txt
 picture: $(FLOW_OUT)/3_3_scan_stitch.png
@@ -85,7 +87,8 @@ $(FLOW_STAMPS)/4_1_cts.sha: $(FLOW_OUT)/$(CTS_INPUT).odb $(FLOW_COMMON) flow/cts
   flow/scan_order.tcl flow/scan_common.tcl
 $(FLOW_STAMPS)/5_1_global_route.sha: $(CTS_ODB) $(FLOW_COMMON) flow/global_route.tcl flow/clock_report.tcl
 $(FLOW_STAMPS)/5_2_detail_route.sha: $(FLOW_OUT)/5_1_global_route.odb $(FLOW_COMMON) flow/detail_route.tcl
-$(FLOW_STAMPS)/6_1_fill.sha: $(ROUTED_ODB) $(FLOW_COMMON) flow/finish.tcl flow/clock_report.tcl
+$(FLOW_STAMPS)/5_3_vt_recover.sha: $(ROUTED_ODB) $(FLOW_COMMON) constraints/scan_shift.sdc flow/vt_recover.tcl
+$(FLOW_STAMPS)/6_1_fill.sha: $(RECOVERED_ODB) $(FLOW_COMMON) flow/finish.tcl flow/clock_report.tcl
 $(FLOW_STAMPS)/3_3_scan_stitch.sha: $(FLOW_OUT)/3_2_detail_place.odb $(FLOW_COMMON) flow/scan_stitch.tcl flow/scan_common.tcl
 
 $(FLOW_OUT)/2_1_floorplan.odb: FLOW_SCRIPT := flow/floorplan.tcl
@@ -98,6 +101,7 @@ $(FLOW_OUT)/3_2_detail_place.odb: FLOW_SCRIPT := flow/detail_place.tcl
 $(FLOW_OUT)/4_1_cts.odb: FLOW_SCRIPT := flow/cts.tcl
 $(FLOW_OUT)/5_1_global_route.odb: FLOW_SCRIPT := flow/global_route.tcl
 $(FLOW_OUT)/5_2_detail_route.odb: FLOW_SCRIPT := flow/detail_route.tcl
+$(FLOW_OUT)/5_3_vt_recover.odb: FLOW_SCRIPT := flow/vt_recover.tcl
 $(FLOW_OUT)/6_1_fill.odb: FLOW_SCRIPT := flow/finish.tcl
 $(FLOW_OUT)/3_3_scan_stitch.odb: FLOW_SCRIPT := flow/scan_stitch.tcl
 
