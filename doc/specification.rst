@@ -329,6 +329,93 @@ lane pipelines, the bank data stages and the eviction FIFO data. Every gate's
 enable includes the core reset, and valid bits and pointers stay on the
 free-running clock, so a synchronous reset always reaches them (DR-7).
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Both modes bound the asynchronous resets and the crossings between ``clk``
+and ``apb_pclk`` to one period of the clock that they enter, with
+``set_max_delay -ignore_clock_latency``, and drop their hold check with
+``set_false_path -hold``. Neither mode has a multicycle path, a minimum delay,
+a disabled arc or a clock group. Clock groups would remove the bounds on the
+crossings, so a path between the two clocks that no exception names stays
+timed and fails. The endpoint counts are those of the sign-off run of
+``route-4``, for each exception alone, and a bound covers the same endpoints
+as the hold cut that goes with it. The pins that a case analysis holds were
+counted on the routed database of the same run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 15 15 46
+
+   * - Exception
+     - ``func``
+     - ``scan_shift``
+     - Reason
+   * - ``set_case_analysis`` on ``test_mode``
+     - 0, 12 pins
+     - 1, 12 pins
+     - Test mode is off in functional use and on while shifting. It gates
+       the eight ``scan_out`` ports and selects the bypass of both reset
+       synchronizers
+   * - ``set_case_analysis`` on ``scan_en``
+     - 0, 12,580 pins
+     - 1, 12,580 pins
+     - Shift enable, on the SE pins of the 12,483 scan flip-flops and the 97
+       clock gates
+   * - ``set_false_path -setup`` from ``scan_in[*]``
+     - 8 endpoints
+     - none
+     - With ``scan_en`` at 0 no flip-flop samples SI, but the SDFH setup arcs
+       from SI do not depend on SE, so the 4.5 ns scan input budget would be
+       timed against the core period. The hold check from ``scan_in`` stays
+   * - Bound and hold cut from ``rst_n``
+     - 888.889 ps, 3 endpoints each
+     - 10 ns, 1,046 endpoints each
+     - Asserted at any time and released through ``ssa_reset_sync``, which
+       makes the release safe. In functional mode it reaches only the
+       synchronizer's two flip-flops and its bypass. In scan shift it passes
+       the synchronizer and reaches the flip-flops that the core reset clears
+       and the two outputs that it gates, and the tester holds it still
+   * - Bound and hold cut from ``apb_presetn``
+     - 10 ns, 3 endpoints each
+     - 10 ns, 511 endpoints each
+     - As ``rst_n``, for the APB domain
+   * - Bound and hold cut from ``apb_pclk`` to the first stages of
+       ``u_apb_reset_seen``, ``u_pull_ack_seen`` and ``u_read_request_seen``
+     - 888.889 ps, 3 endpoints each
+     - 10 ns, 3 endpoints each
+     - The first stage of a toggle synchronizer may sample a changing value
+   * - Bound and hold cut from ``pull_hold`` and ``read_index`` to ``clk``
+     - 888.889 ps, 187 endpoints each
+     - 10 ns, 187 endpoints each
+     - The held configuration and counter index stay still until their
+       toggle has crossed
+   * - Bound and hold cut from ``clk`` to the first stages of
+       ``u_core_reset_seen``, ``u_read_ack_seen`` and
+       ``u_pull_request_seen``
+     - 10 ns, 3 endpoints each
+     - 10 ns, 3 endpoints each
+     - As the core side's synchronizers
+   * - Bound and hold cut from ``read_hold`` to ``apb_pclk``
+     - 10 ns, 32 endpoints each
+     - 10 ns, 32 endpoints each
+     - The held counter value stays still until the read toggle has crossed
+   * - Path exceptions in all
+     - 13, with 470 endpoints
+     - 12, with 3,564 endpoints
+     - A bound and its hold cut count as two
+
+The sign-off run of ``route-4`` counts 29 exceptions, the 25 path exceptions
+of both modes and the four case analyses. Its 4,034 excepted endpoints are
+the sum of the endpoints of every path exception over both modes, and an
+endpoint under a bound and its hold cut counts twice. The resets give 3,126
+of them, almost all in scan shift, the held registers of the crossings 876,
+the synchronizers' first stages 24 and the scan inputs 8. Counted once, the
+exceptions cover 239 endpoints in ``func`` and 1,782 in ``scan_shift``. The
+run timed 51,783 endpoints, 25,884 in ``func`` and 25,899 in ``scan_shift``.
+It records the endpoints of each exception in its timing audit, and an
+exception that widens shows in its record check.
+
 Floorplan
 ---------
 
@@ -355,7 +442,9 @@ blocked for cells, for wires and vias on every layer and for the power grid,
 because the formatter will sit there and the die box alone would not keep the
 block out. Rows that would reach the notch stop one core margin (1.08 um)
 short of its west edge. The abstract that goes with the hand-off views must
-show the L, so that the chip sees the notch as free. No stage writes it yet.
+show the L, so that the chip sees the notch as free. The views stage
+(``flow/views_lef.tcl``) writes it with the bounding box as its size,
+obstructions over the L on M1 to M9 and none in the notch.
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
@@ -603,7 +692,7 @@ Power grid
      - 0.544, a pair every 21.6
    * - M8, M9
      - Mesh, the block's supply pins on M9
-     - 1.600, a pair every 21.6
+     - 1.600, a pair every 10.8
    * - M5 over the SRAMs
      - Straps across the SRAM's M4 supply bars, joined to the core's M6
      - 0.120, a pair every 1.08
@@ -651,6 +740,100 @@ meets a via. Up to the tree the clocks are
 ideal. Once the tree stands, the stage reads the constraints again, so the
 port budgets count from the registers' mean clock arrival.
 
+Register file lead after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In run ``route-4`` the tree stage left the files 17.0 to 30.2 ps ahead of
+their earliest launching registers, and after routing they led by 14.3 to
+28.8 ps. Routing took the most from bank 4, whose lead fell from 25.5 to
+14.3 ps. Hold at FF still passed on every input of every file. The lead that a
+file needs follows from its worst hold slack.
+
+A branch that becomes d ps slower moves the file's early clock arrival, on
+which the lead is measured, by 0.95d, and its late arrival, which the hold
+check uses, by 1.05d. A lead cut by x therefore costs 1.105x of slack, and a
+file with lead L and worst input hold slack S keeps its hold down to a lead
+of L - S / 1.105. We add 5 ps to that. The check already holds the 8 ps hold
+uncertainty, 5% OCV on the clock and data paths and the pessimism removal on
+their shared tree, but the derates scale delays and not the file's 50 ps
+hold, which comes from a view at typical only. The 5 ps are a tenth of it.
+
+The leads are at FF, from the flow's clock report after fill, and the slacks
+are from the FF hold check of the sign-off run, both of run ``route-4``. The
+clock report also gives each file's worst hold slack and the lead it needs,
+and in ``route-4`` its slacks agree with the sign-off run's to 0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 18 20 18 20
+
+   * - Bank
+     - Lead (ps)
+     - Worst hold slack (ps)
+     - At pin
+     - Lead for zero slack (ps)
+     - Lead needed (ps)
+   * - 0
+     - 19.0
+     - 8.0
+     - ``waddr_in[0]``
+     - 11.8
+     - 16.8
+   * - 1
+     - 16.4
+     - 11.9
+     - ``wdata_in[63]``
+     - 5.6
+     - 10.6
+   * - 2
+     - 21.3
+     - 6.0
+     - ``wdata_in[58]``
+     - 15.8
+     - 20.8
+   * - 3
+     - 22.4
+     - 8.8
+     - ``waddr_in[3]``
+     - 14.4
+     - 19.4
+   * - 4
+     - 14.3
+     - 5.5
+     - ``raddr_in[5]``
+     - 9.3
+     - 14.3
+   * - 5
+     - 26.6
+     - 27.1
+     - ``raddr_in[1]``
+     - 2.1
+     - 7.1
+   * - 6
+     - 28.8
+     - 21.9
+     - ``raddr_in[0]``
+     - 9.0
+     - 14.0
+   * - 7
+     - 17.8
+     - 13.0
+     - ``wdata_in[3]``
+     - 6.1
+     - 11.1
+
+Bank 2 needs the most, 20.8 ps. Its worst path is launched by a register that
+clocks 1.9 ps after its earliest launcher, and the check takes back 4.6 ps of
+pessimism on the tree that the two clock paths share. Bank 4 needs 14.3 ps,
+exactly its lead. Its worst path starts 4.3 ps after its earliest launcher,
+and the check takes nothing back. Banks 1 and 7 take back 10.4 and 14.6 ps,
+so they need only 10.6 and 11.1 ps. The planned 25 ps covers every
+bank of this run, but after routing banks 2 and 4 keep no more lead than they
+need. The figures hold for this run's taps and placement only, because
+another tap changes the shared part of the tree, and they are worked out again
+from every routed run. Setup into the files at SS keeps at least 456 ps of
+slack, which a longer lead can spend.
+
 Scan chains
 ~~~~~~~~~~~
 
@@ -666,7 +849,19 @@ the south side near the scan pins.
 A synchronizer's first stage travels with its second stage, so it feeds only
 that stage and never ends a chain. SDFH has only an inverted output, so a
 chain of odd length ends on an inverter. Each ``scan_out`` is driven through
-an AND gate with ``test_mode``, which replaces the tie low of the RTL.
+an AND gate with ``test_mode``, which replaces the tie low of the RTL, and a
+BUFx4 beside the pin.
+
+Once the clock tree stands, the clock tree stage orders every chain again
+(``flow/scan_order.tcl``), keeping its flops. Shift hold from one flop to the
+next holds by itself when the first is clocked no earlier than the second, so
+a chain takes its leaves in bands of falling arrival at SS, 15 ps wide, and
+walks each band leaf by leaf and each leaf flop by flop, nearest first. A step
+to a later leaf inside a band costs at most about 15 ps at SS, which the
+flop's clock-to-output of about 56 ps covers. The chains grow about twice as
+long, and the hold buffers on scan inputs fall by four fifths (``route-4``).
+The final chain list is ``reports/4_1_scan_chains.txt``, which the shift check
+of the routed netlist reads.
 
 Floorplan check
 ~~~~~~~~~~~~~~~

@@ -98,3 +98,14 @@ without the SRAMs.
      - 65,095
      - 9,805
      - First full pass
+   * - route-4
+     - f313d02, clean clone, empty build folder
+     - GDS and the whole sign-off in one ``make signoff``
+     - +25.5
+     - 0
+     - +5.5
+     - 0
+     - 0 router markers, 0 DRC beyond stock
+     - 60,354
+     - 9,456
+     - Closure records (``closure_*.rst``), ``route_4.rst``
