@@ -225,20 +225,28 @@ proc rule_margin {side} {
 
 set figures_before [timing_figures]
 set mix_before [vt_mix]
+
+# No check may lose worst slack, so a check's margin is never under its closed worst slack.
+set margins {}
+foreach {scene side} $checks {
+  dict set margins $scene,$side [expr {max([rule_margin $side], [lindex [dict get $figures_before $scene,$side] 0])}]
+}
+
 set closed {}
 foreach {scene side} $checks {
-  dict set closed $scene,$side [end_slacks $scene $side [rule_margin $side]]
+  dict set closed $scene,$side [end_slacks $scene $side [dict get $margins $scene,$side]]
 }
 
 # Recovery rule
 # After every round each endpoint keeps a slack of at least the smaller of its closed slack and the
-# margin, in each scene and check: setup at slow, hold at fast and slow, in both modes.
+# check's margin, in each scene and check: setup at slow, hold at fast and slow, in both modes.
 proc violations {} {
   set found {}
   foreach {scene side} $::checks {
     set closed [dict get $::closed $scene,$side]
-    dict for {pin slack} [end_slacks $scene $side [rule_margin $side]] {
-      set limit [rule_margin $side]
+    set margin [dict get $::margins $scene,$side]
+    dict for {pin slack} [end_slacks $scene $side $margin] {
+      set limit $margin
       if {[dict exists $closed $pin]} {
         set limit [expr {min($limit, [dict get $closed $pin])}]
       }
@@ -548,8 +556,9 @@ foreach {scene side} $checks {
     $wns_before $tns_before $wns_after $tns_after]
 }
 puts $channel ""
-puts $channel "Rule: every endpoint keeps at least the smaller of its closed slack and the margin,"
-puts $channel "[format %.0f $setup_margin] ps for setup at slow and [format %.0f $hold_margin] ps for hold at fast and slow, in func and scan_shift."
+puts $channel "Rule: every endpoint keeps at least the smaller of its closed slack and its check's margin,"
+puts $channel "[format %.0f $setup_margin] ps for setup at slow and [format %.0f $hold_margin] ps for hold at fast and slow, in func and scan_shift,"
+puts $channel "or the check's closed worst slack where that is larger, so no check loses worst slack."
 puts $channel "Flops are tried only with [format %.0f [expr {$hold_margin + $flop_hold_guard}]] ps of hold at their data pins."
 puts $channel ""
 puts $channel "Rounds"
