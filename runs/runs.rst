@@ -109,3 +109,14 @@ without the SRAMs.
      - 60,354
      - 9,456
      - Closure records (``closure_*.rst``), ``route_4.rst``
+   * - recover-1
+     - 836f7b6, on route-4's build folder
+     - Vt recovery, GDS, views, the whole sign-off: SIGNOFF PASS (release 1.0)
+     - +25.6
+     - 0
+     - +6.9
+     - 0
+     - 0 router markers, 0 DRC beyond stock
+     - 60,354
+     - 9,456
+     - ``recover_1.rst``
