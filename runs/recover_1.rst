@@ -52,6 +52,19 @@ scenes, reads hold at FF 2.4 ps below the sign-off run of ``route-4`` (3.16
 against 5.54 ps), so it errs on the safe side. The figures of the targets
 table are the sign-off's.
 
+Miss: setup slack at FF
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The rule guarded setup at SS only, so setup at FF was free to fall, and it
+did. The sign-off runs give func setup WNS at FF of 314.8 ps on ``route-4``
+and 289.9 ps on ``recover-1``, and 238.2 and 195.1 ps at TT. Every other slack
+figure held or rose, and setup at FF keeps nearly a third of the period, but
+the specification asks that recovery lose no WNS at SS or FF, so this is a
+miss. A version of the stage that holds setup at FF and in scan shift by the
+same rule kept FF setup WNS at 323.0 against 321.6 ps before on ``route-3``'s
+routed database, with about three fewer swaps. It has not run on this
+database and is not part of release 1.0, so the next pass takes it up.
+
 Vt mix and TT leakage
 ---------------------
 

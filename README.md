@@ -32,6 +32,10 @@ is recorded in `runs/recover_1.rst`.
 
 Open and unchecked:
 
+- Vt recovery lost setup slack at FF: func setup WNS at FF fell from 314.8 ps
+  (`route-4`) to 289.9 ps, because the stage held setup at SS only. A stage
+  that holds setup at both corners was tried on `route-3`'s database only and
+  is for the next pass (`runs/recover_1.rst`).
 - Hold repair still puts 1,388 buffers on scan inputs, a fifth of the earlier
   6,644 but more than the few hundred aimed at (`runs/closure_scan_hold.rst`).
 - Sign-off counts each register file at its Liberty power on the workload plus
