@@ -62,8 +62,13 @@ figure held or rose, and setup at FF keeps nearly a third of the period, but
 the specification asks that recovery lose no WNS at SS or FF, so this is a
 miss. A version of the stage that holds setup at FF and in scan shift by the
 same rule kept FF setup WNS at 323.0 against 321.6 ps before on ``route-3``'s
-routed database, with about three fewer swaps. It has not run on this
-database and is not part of release 1.0, so the next pass takes it up.
+routed database, with about three fewer swaps. On ``route-4``'s database it
+made almost the same swaps (SLVT 3.1%, RVT 86.3%) and kept its own FF setup
+WNS at 332.3 against 332.2 ps. Its own session reads FF setup 17 ps above the
+sign-off's (332.2 against 314.8 ps on the same database), so it does not see
+the path that the sign-off run reports, and whether it holds the sign-off's
+figure was not checked. It is not part of release 1.0. The next pass must
+find the sign-off's worst FF setup path and hold the stage to it.
 
 Vt mix and TT leakage
 ---------------------
@@ -190,3 +195,21 @@ tile directory's pick of the next tile to evict takes 16 cells. All ten sit
 within 1 ps of each other because the timing repair and then recovery spent
 every path's slack down to the same 25 ps floor, so the list names the paths
 that stop at the floor, not one critical path.
+
+Release run
+-----------
+
+``signoff run signoff/skiathos_ssa.toml --release`` on the same build folder,
+with the views and ``runs/signoff.csv`` committed (992f100 and 91ab3aa), ran
+from 21:17 to 21:45 UTC:
+
+::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS skiathos_ssa: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+``lock`` does not apply in a clone that has no locked source folder beside
+it, ``frozen`` and ``faults`` have no entries, the kit has no antenna rules,
+and the block has no hardened level below it.
+

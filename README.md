@@ -28,14 +28,16 @@ once the views were committed, a run of `rebuilt` alone passed. Frozen,
 antenna, levels and faults do not apply to this block, and `lock` applies
 only where the locked limits' source folder sits beside the checkout, which a
 fresh clone lacks. The release run (`signoff run --release`) on the same build
-is recorded in `runs/recover_1.rst`.
+gives SIGNOFF PASS with 29 checks passed, `rebuilt` and `record` among them
+(`runs/recover_1.rst`).
 
 Open and unchecked:
 
 - Vt recovery lost setup slack at FF: func setup WNS at FF fell from 314.8 ps
   (`route-4`) to 289.9 ps, because the stage held setup at SS only. A stage
-  that holds setup at both corners was tried on `route-3`'s database only and
-  is for the next pass (`runs/recover_1.rst`).
+  that also holds setup at FF kept its own FF figure on `route-4`'s database,
+  but its session reads FF setup 17 ps above the sign-off's, so the fix is
+  not proven and not part of the release (`runs/recover_1.rst`).
 - Hold repair still puts 1,388 buffers on scan inputs, a fifth of the earlier
   6,644 but more than the few hundred aimed at (`runs/closure_scan_hold.rst`).
 - Sign-off counts each register file at its Liberty power on the workload plus
