@@ -66,28 +66,28 @@ checked by sign-off's `rebuilt` at commit 992f100. Paths and power that
 touch the SRAMs are estimates, because their timing and power views are
 abstract and typical only.
 
-| Target | Specification | Measured | Check |
-|---|---|---|---|
-| Core clock | 1.125 GHz (888.889 ps) at SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | setup slack +25.6 ps at SS in func, +4,819 ps in scan shift, extracted | signoff `slack` |
-| Hold | 8 ps uncertainty, at SS and FF | +6.9 ps at FF, +34.1 ps at SS, both modes | signoff `slack` |
-| APB clock | 100 MHz, asynchronous | met; every crossing listed by scheme | signoff `slack`, `crossings` |
-| Port budgets | shot input 355 ps, tile output 310 ps, APB 4.5 ns | met; port registers within 23.5 ps of the mean arrival in func (limit 44.4 ps) | signoff `sdc`, `clocks` |
-| Modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | signoff `corners` |
-| Throughput, sustained workload | at least 0.7 updated words per lane cycle | 0.923 | bench `+test=workload` |
-| Cells | about 50,000 placed; LANES 3 to 5 | 54,723 synthesized, 60,354 placed with LANES = 3 (3,689 hold buffers) | signoff `size`, `placement` |
-| Outline | fixed at RTL freeze: 192.456 x 128.520 um bounding box | 24,734.45 um2 | signoff `goals` |
-| Starting utilization | 54%, SRAMs and halos excluded | 54.6% at the floorplan; 59.3% after routing | floorplan check |
-| Scan | 8 chains, 0 to 6 core (balanced), 7 APB | 1,710 / 1,709 / 515 flops, ordered along the clock leaves; the shift check passes on the routed netlist | `make check-final` |
-| Routing | signals on M1 to M7, power on M8 and M9 | signals on M2 to M7, 0 router markers, 0 DRC beyond the stock markers, LVS clean | signoff `routing`, `drc`, `lvs` |
-| Static IR drop | 3% per rail at TT, 3 mW per SRAM | 1.59% (11.1 mV), the worse rail | signoff `ir` |
-| Clock slew | 60 ps at clock pins at TT | 26.6 ps at register clock pins (signoff), 39.7 ps worst leaf with the register file branches (flow report) | signoff `clocks` |
-| Power |  | 98.4 mW on the workload, 1.08 mW leakage at TT (estimate) | signoff `power` |
-| Vt mix | SLVT at most 28%, RVT at least 35% after recovery | before recovery (`route-4`) 18.8% SLVT, 50.2% RVT; after 3.1% SLVT, 86.3% RVT, 10.6% LVT of 60,354 cells | `make check-final-vt` |
-| TT leakage | as low as slack allows | standard cells 127.3 uW before recovery, 32.8 uW after (OpenSTA); block 1.159 mW before, 1.064 mW after, 1.031 mW of it the register files' abstract views | `make check-final-vt` |
-| Bench on netlists | passes on the synthesized and final netlists | passes from three random starts and all ones | signoff `gatesim` |
-| Bench coverage | 90% of lines and branches | 100% lines, 99.4% branches | signoff `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95% | signoff `mutants` |
-| Hand-off views | GDS, LEF, scan-inserted netlist, Liberty at SS and FF, SPEF, SDC | written from the recovered database; the views check passes | `make views`, `make check-views`, signoff `rebuilt` |
+| Target | Specification | Measured | Check | Run (commit) |
+|---|---|---|---|---|
+| Core clock | 1.125 GHz (888.889 ps) at SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | setup slack +25.6 ps at SS in func, +4,819 ps in scan shift, extracted | signoff `slack` | `recover-1` (836f7b6) |
+| Hold | 8 ps uncertainty, at SS and FF | +6.9 ps at FF, +34.1 ps at SS, both modes | signoff `slack` | `recover-1` (836f7b6) |
+| APB clock | 100 MHz, asynchronous | met; every crossing listed by scheme | signoff `slack`, `crossings` | `recover-1` (836f7b6) |
+| Port budgets | shot input 355 ps, tile output 310 ps, APB 4.5 ns | met; port registers within 23.5 ps of the mean arrival in func (limit 44.4 ps) | signoff `sdc`, `clocks` | `recover-1` (836f7b6) |
+| Modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | signoff `corners` | `recover-1` (836f7b6) |
+| Throughput, sustained workload | at least 0.7 updated words per lane cycle | 0.923 | bench `+test=workload` | `recover-1` (836f7b6) |
+| Cells | about 50,000 placed; LANES 3 to 5 | 54,723 synthesized, 60,354 placed with LANES = 3 (3,689 hold buffers) | signoff `size`, `placement` | `route-4` (f313d02), unchanged by `recover-1` |
+| Outline | fixed at RTL freeze: 192.456 x 128.520 um bounding box | 24,734.45 um2 | signoff `goals` | `recover-1` (836f7b6) |
+| Starting utilization | 54%, SRAMs and halos excluded | 54.6% at the floorplan; 59.3% after routing | floorplan check | at the floorplan, CI at 91ab3aa; after routing, `recover-1` (836f7b6) |
+| Scan | 8 chains, 0 to 6 core (balanced), 7 APB | 1,710 / 1,709 / 515 flops, ordered along the clock leaves; the shift check passes on the routed netlist | `make check-final` | `recover-1` (836f7b6) |
+| Routing | signals on M1 to M7, power on M8 and M9 | signals on M2 to M7, 0 router markers, 0 DRC beyond the stock markers, LVS clean | signoff `routing`, `drc`, `lvs` | `recover-1` (836f7b6) |
+| Static IR drop | 3% per rail at TT, 3 mW per SRAM | 1.59% (11.1 mV), the worse rail | signoff `ir` | `recover-1` (836f7b6) |
+| Clock slew | 60 ps at clock pins at TT | 26.6 ps at register clock pins (signoff), 39.7 ps worst leaf with the register file branches (flow report) | signoff `clocks` | `recover-1` (836f7b6) |
+| Power |  | 98.4 mW on the workload, 1.08 mW leakage at TT (estimate) | signoff `power` | `recover-1` (836f7b6) |
+| Vt mix | SLVT at most 28%, RVT at least 35% after recovery | before recovery (`route-4`) 18.8% SLVT, 50.2% RVT; after 3.1% SLVT, 86.3% RVT, 10.6% LVT of 60,354 cells | `make check-final-vt` | before `route-4` (f313d02), after `recover-1` (836f7b6) |
+| TT leakage | as low as slack allows | standard cells 127.3 uW before recovery, 32.8 uW after (OpenSTA); block 1.159 mW before, 1.064 mW after, 1.031 mW of it the register files' abstract views | `make check-final-vt` | before `route-4` (f313d02), after `recover-1` (836f7b6) |
+| Bench on netlists | passes on the synthesized and final netlists | passes from three random starts and all ones | signoff `gatesim` | `recover-1` (836f7b6) |
+| Bench coverage | 90% of lines and branches | 100% lines, 99.4% branches | signoff `coverage` | `recover-1` (836f7b6) |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95% | signoff `mutants` | `recover-1` (836f7b6) |
+| Hand-off views | GDS, LEF, scan-inserted netlist, Liberty at SS and FF, SPEF, SDC | written from the recovered database; the views check passes | `make views`, `make check-views`, signoff `rebuilt` | `recover-1` (836f7b6); `rebuilt` in the release run (91ab3aa) |
 
 The block is flat, so flat timing across levels does not apply.
 
