@@ -1,26 +1,8 @@
 # Vt recovery after detailed routing, on extracted parasitics in both modes
 
-# Both modes in one session
-# OpenSTA adds a second mode only beside scenes made by define_scene. Beside the scenes of
-# define_corners it drops the first mode's constraints, so the shared setup's define_corners is
-# skipped here and its Liberty files are read without a corner, each to be handed to its scenes.
-set_mode func
-rename define_corners define_corners_of_sta
-proc define_corners {args} {}
-rename read_liberty read_liberty_of_sta
-proc read_liberty {corner_flag corner file} {
-  lappend ::corner_files($corner) $file
-  if {![info exists ::read_files($file)]} {
-    set ::read_files($file) 1
-    read_liberty_of_sta $file
-  }
-}
-source flow/common.tcl
-rename define_corners {}
-rename define_corners_of_sta define_corners
-rename read_liberty {}
-rename read_liberty_of_sta read_liberty
-
+set flow_out $::env(FLOW_OUT)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set stage_start [clock seconds]
 set stage 5_3_vt_recover
 set input_odb $flow_out/5_2_detail_route.odb
 set threads [ord::thread_count]
@@ -28,7 +10,7 @@ set report_file $flow_out/reports/$stage.txt
 set spef $flow_out/$stage.spef
 set drc_before $flow_out/reports/$stage.drc_before.rpt
 set drc_after $flow_out/reports/$stage.drc.rpt
-file mkdir $flow_out/logs
+file mkdir $flow_out/reports $flow_out/logs
 file delete $report_file $spef $drc_before $drc_after
 
 # Extraction in a session of its own
@@ -42,6 +24,12 @@ proc start_session {log script} {
   return $channel
 }
 
+proc finish_session {channel log} {
+  if {[catch {close $channel} message]} {
+    error "vt_recover: the session logged in $log failed: $message"
+  }
+}
+
 set extraction [start_session $flow_out/logs/$stage.extract.log "
   read_db $input_odb
   define_process_corner -ext_model_index 0 X
@@ -50,46 +38,138 @@ set extraction [start_session $flow_out/logs/$stage.extract.log "
   file rename -force $spef.part $spef
 "]
 
-# Scenes
-proc corner_libraries {corner} {
-  set names {}
-  foreach file $::corner_files($corner) {
-    foreach library [get_libs *] {
-      if {[get_property $library filename] eq $file} {
-        lappend names [get_name $library]
-      }
+# Run-time copies of the flop and clock gate libraries
+# The kit's clock gates carry a when condition on their arcs, so OpenSTA passes no clock edge through
+# a gate whose enable or test enable is held at 1, and the registers behind it in scan shift go
+# untimed. The copies leave the condition out, as the sign-off's own copies do.
+set liberty $flow_out/liberty
+file mkdir $liberty
+foreach process {SS FF TT} {
+  foreach tag {R L SL} {
+    set name asap7sc7p5t_SEQ_${tag}VT_${process}_nldm_220123.lib
+    set channel [open $platform/lib/NLDM/$name]
+    set text [read $channel]
+    close $channel
+    set count [regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
+    if {$count == 0} {
+      error "vt_recover: $name has no clock gate condition to leave out"
     }
+    set channel [open $liberty/$name.part w]
+    puts -nonewline $channel $text
+    close $channel
+    file rename -force $liberty/$name.part $liberty/$name
   }
-  return [lsort -unique $names]
 }
 
-define_scene slow -mode func -liberty [corner_libraries slow]
-define_scene fast -mode func -liberty [corner_libraries fast]
-set ::clock_tree_built 1
-load_stage 5_2_detail_route.odb
+read_db $input_odb
+set block [ord::get_db_block]
+finish_session $extraction $flow_out/logs/$stage.extract.log
 
-# The sign-off helper refuses a second input delay with a reference pin on a port, which guards one
-# mode's constraints. The scan mode keeps constraints of its own, so the record starts empty there.
-set_mode scan_shift
-define_scene shift_slow -mode scan_shift -liberty [corner_libraries slow]
-define_scene shift_fast -mode scan_shift -liberty [corner_libraries fast]
-set ::clock_arrival::referenced {}
-set project_sdc constraints/scan_shift.sdc
-read_constraints
-sta::set_cmd_scene [sta::find_scene slow]
+# Router check of the input in a session of its own, beside the recovery
+set drc_session [start_session $flow_out/logs/$stage.drc_before.log "
+  read_db $input_odb
+  drt::check_drc -output_file $drc_before.part
+  file rename -force $drc_before.part $drc_before
+"]
+
+# Timing sessions
+# Each mode at each corner is timed in an OpenROAD of its own, with one corner's Liberty, as the
+# sign-off times it. Every swap goes to all of them. TT is reported, not held.
+set held {func_SS func_FF scan_shift_SS scan_shift_FF}
+set reported {func_TT scan_shift_TT}
+set session_threads [expr {max(1, $threads / 4)}]
+
+proc start_timing {key} {
+  global flow_out stage input_odb spef liberty session_threads
+  regexp {^(.*)_(SS|FF|TT)$} $key -> mode process
+  set channel [open "|env RECOVER_MODE=$mode RECOVER_PROCESS=$process RECOVER_ODB=$input_odb RECOVER_SPEF=$spef \
+    RECOVER_LIBERTY=$liberty openroad -no_init -no_splash -threads $session_threads 2>@1" r+]
+  fconfigure $channel -buffering line
+  set ::sessions($key) $channel
+  set ::session_logs($key) [open $flow_out/logs/$stage.$key.log w]
+  puts $channel {if {[catch {source flow/recover_timing.tcl} message]} {puts "@@error [string map {\n { }} $message]"; flush stdout} else {serve ready}}
+}
+
+proc receive {key} {
+  set channel $::sessions($key)
+  set log $::session_logs($key)
+  set lines {}
+  set inside 0
+  while {1} {
+    if {[gets $channel line] < 0} {
+      error "vt_recover: the $key timing session ended, see its log"
+    }
+    if {$inside} {
+      if {$line eq "@@end"} {
+        break
+      }
+      lappend lines $line
+    } elseif {$line eq "@@begin"} {
+      set inside 1
+    } elseif {[string match "@@error*" $line]} {
+      error "vt_recover: $key: [string range $line 8 end]"
+    } else {
+      puts $log $line
+      flush $log
+    }
+  }
+  return $lines
+}
+
+# Sends one request to several sessions, which work on it side by side, and collects the answers.
+proc ask {keys args} {
+  foreach key $keys {
+    puts $::sessions($key) [list serve {*}$args]
+  }
+  set answers {}
+  foreach key $keys {
+    dict set answers $key [receive $key]
+  }
+  return $answers
+}
+
+foreach key [concat $held $reported] {
+  start_timing $key
+}
+foreach key [concat $held $reported] {
+  receive $key
+}
+
+# Timing figures of each session, worst and total negative slack in ps
+proc timing_figures {} {
+  set figures {}
+  dict for {key lines} [ask [concat $::held $::reported] figures] {
+    foreach line $lines {
+      lassign $line side wns tns
+      dict set figures $key,$side [list $wns $tns]
+    }
+  }
+  return $figures
+}
+
+proc vt_mix {} {
+  set mix {SL 0 L 0 R 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} $name -> vt] && ![regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+      dict incr mix $vt
+    }
+  }
+  return $mix
+}
+
+set figures_before [timing_figures]
+set mix_before [vt_mix]
 
 # Cells left alone
 # Clock buffers and inverters, the tree's dummy loads, the clock gates and anything else on a clock
-# net keep their Vt, flops apart: a flop's clock pin is only a load of its leaf.
-set block [ord::get_db_block]
-set clock_nets {}
-foreach scene {slow shift_slow} {
-  sta::set_cmd_scene [sta::find_scene $scene]
-  foreach net [sta::find_all_clk_nets] {
-    dict set clock_nets $net 1
+# net of either mode keep their Vt, flops apart.
+set on_clock {}
+dict for {key names} [ask {func_SS scan_shift_SS} clock_cells] {
+  foreach name $names {
+    dict set on_clock $name 1
   }
 }
-sta::set_cmd_scene [sta::find_scene slow]
 
 set originals {}
 set clock_cells 0
@@ -98,14 +178,7 @@ foreach inst [$block getInsts] {
   if {![regexp {_ASAP7_75t_(SL|L)$} [$master getName]] || [regexp {^(TAPCELL|FILLER|DECAP|ICG)} [$master getName]]} {
     continue
   }
-  set on_clock 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [dict exists $clock_nets $net] && !([$master isSequential] && [$iterm isClocked])} {
-      set on_clock 1
-    }
-  }
-  if {$on_clock} {
+  if {[dict exists $on_clock [$inst getName]]} {
     incr clock_cells
   } else {
     dict set originals $inst $master
@@ -143,7 +216,7 @@ proc lef_cells {file tag} {
   return $cells
 }
 
-foreach tag $vt_tags {
+foreach tag {L SL R} {
   set lef($tag) [lef_cells $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef $tag]
 }
 set checked_cells {}
@@ -162,147 +235,37 @@ foreach base [dict keys $checked_cells] {
   }
 }
 
-proc finish_session {channel log} {
-  if {[catch {close $channel} message]} {
-    error "vt_recover: the session logged in $log failed: $message"
-  }
-}
 
-finish_session $extraction $flow_out/logs/$stage.extract.log
-read_spef $spef
-
-# Router check of the input in a session of its own, beside the recovery
-set drc_session [start_session $flow_out/logs/$stage.drc_before.log "
-  read_db $input_odb
-  drt::check_drc -output_file $drc_before.part
-  file rename -force $drc_before.part $drc_before
-"]
-
-# Timing figures of each mode
-set checks {slow max shift_slow max slow min fast min shift_slow min shift_fast min}
+# Recovery rule
+# After every round each endpoint keeps a slack of at least the smaller of its closed slack and the
+# check's margin, for setup and hold at both corners in func and scan_shift. A check's margin is never
+# under its closed worst slack, so no check loses worst slack.
 set setup_margin 25.0
 set hold_margin 5.0
 set flop_hold_guard 2.0
 
-proc timing_figures {} {
-  set figures {}
-  foreach {scene side} $::checks {
-    set handle [sta::find_scene $scene]
-    dict set figures $scene,$side [list [sta::time_sta_ui [sta::worst_slack_scene $handle $side]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $handle $side]]]
-  }
-  return $figures
-}
+set candidate_names [lmap dbinst [dict keys $originals] {$dbinst getName}]
+ask [concat $held $reported] set_candidates $candidate_names
+set rule_lines [ask $held init_rule $setup_margin $hold_margin]
 
-proc vt_mix {} {
-  set mix {SL 0 L 0 R 0}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [[$inst getMaster] getName]
-    if {[regexp {_ASAP7_75t_(SL|L|R)$} $name -> vt] && ![regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
-      dict incr mix $vt
-    }
-  }
-  return $mix
-}
-
-# Endpoint slacks under a margin, the worst of each pin
-proc end_slacks {scene side limit} {
-  set found {}
-  foreach end [find_timing_paths -scenes $scene -path_delay $side -slack_max $limit -group_path_count 1000000 \
-                 -endpoint_path_count 1] {
-    set pin [get_full_name [$end pin]]
-    set slack [sta::time_sta_ui [$end slack]]
-    if {![dict exists $found $pin] || $slack < [dict get $found $pin]} {
-      dict set found $pin $slack
-    }
-  }
-  return $found
-}
-
-proc rule_margin {side} {
-  return [expr {$side eq "max" ? $::setup_margin : $::hold_margin}]
-}
-
-set figures_before [timing_figures]
-set mix_before [vt_mix]
-
-# No check may lose worst slack, so a check's margin is never under its closed worst slack.
-set margins {}
-foreach {scene side} $checks {
-  dict set margins $scene,$side [expr {max([rule_margin $side], [lindex [dict get $figures_before $scene,$side] 0])}]
-}
-
-set closed {}
-foreach {scene side} $checks {
-  dict set closed $scene,$side [end_slacks $scene $side [dict get $margins $scene,$side]]
-}
-
-# Recovery rule
-# After every round each endpoint keeps a slack of at least the smaller of its closed slack and the
-# check's margin, in each scene and check: setup at slow, hold at fast and slow, in both modes.
-proc violations {} {
-  set found {}
-  foreach {scene side} $::checks {
-    set closed [dict get $::closed $scene,$side]
-    set margin [dict get $::margins $scene,$side]
-    dict for {pin slack} [end_slacks $scene $side $margin] {
-      set limit $margin
-      if {[dict exists $closed $pin]} {
-        set limit [expr {min($limit, [dict get $closed $pin])}]
+# Worst setup slack of each candidate over the held sessions, and for a flop its worst hold slack at
+# its data pins ("-" for any other cell)
+proc candidate_slacks {} {
+  set slacks {}
+  dict for {key lines} [ask $::held candidate_slacks] {
+    foreach line $lines {
+      lassign $line name setup hold
+      if {[dict exists $slacks $name]} {
+        lassign [dict get $slacks $name] worst_setup worst_hold
+        set setup [expr {min($setup, $worst_setup)}]
+        if {$hold ne "-"} {
+          set hold [expr {min($hold, $worst_hold)}]
+        }
       }
-      if {$slack < $limit} {
-        dict set found $scene,$side $pin $limit
-      }
+      dict set slacks $name [list $setup $hold]
     }
   }
-  return $found
-}
-
-# Candidates on the timing graph
-proc connected_pins {inst {drivers_only 0}} {
-  set pins {}
-  set iterator [$inst pin_iterator]
-  while {[$iterator has_next]} {
-    set pin [$iterator next]
-    if {[$pin net] ne "NULL" && (!$drivers_only || [$pin is_driver])} {
-      lappend pins $pin
-    }
-  }
-  $iterator finish
-  return $pins
-}
-
-proc worst_slack {pins side} {
-  set worst 1e30
-  foreach pin $pins {
-    set worst [expr {min($worst, [get_property $pin slack_$side])}]
-  }
-  return $worst
-}
-
-# A flop's slack covers its launch, capture and clock pins. Its hold time grows by about a picosecond
-# on RVT, so a flop whose data pins hold less than the guard above the margin is not tried.
-set candidates {}
-set setup_pins {}
-set hold_pins {}
-foreach inst [sta::network_leaf_instances] {
-  set dbinst [sta::sta_to_db_inst $inst]
-  if {![dict exists $originals $dbinst]} {
-    continue
-  }
-  lappend candidates $inst
-  if {[[$dbinst getMaster] isSequential]} {
-    set pins [connected_pins $inst]
-    dict set setup_pins $inst $pins
-    dict set hold_pins $inst {}
-    foreach pin $pins {
-      if {[get_property $pin direction] eq "input" && ![get_property $pin is_register_clock]} {
-        dict lappend hold_pins $inst $pin
-      }
-    }
-  } else {
-    dict set setup_pins $inst [connected_pins $inst 1]
-  }
+  return $slacks
 }
 
 proc vt_of {dbinst} {
@@ -330,113 +293,77 @@ proc next_vt {dbinst} {
   return ""
 }
 
-# Cells a failing path may blame
-# A setup path blames its own cells. A hold path also blames every cell on its nets and on its
-# capture clock path, since a lighter pin speeds up the driver and a flop's clock pin loads its leaf.
-proc path_cells {path nets_too} {
-  set cells {}
-  foreach pin [$path pins] {
-    set dbinst [sta::sta_to_db_inst [$pin instance]]
-    if {$dbinst ne "NULL"} {
-      dict set cells $dbinst 1
-    }
-    set net [$pin net]
-    if {$nets_too && $net ne "NULL"} {
-      foreach iterm [[sta::sta_to_db_net $net] getITerms] {
-        dict set cells [$iterm getInst] 1
-      }
-    }
-  }
-  return $cells
-}
-
-proc blamed_cells {scene side limits moved} {
-  set blamed {}
-  set explained {}
-  set pins [get_pins [dict keys $limits]]
-  foreach end [find_timing_paths -scenes $scene -path_delay $side -to $pins -unique_paths_to_endpoint \
-                 -group_path_count [expr {20 * [llength $pins]}] -endpoint_path_count 5 \
-                 -slack_max [tcl::mathfunc::max {*}[dict values $limits]]] {
-    set pin [get_full_name [$end pin]]
-    if {[sta::time_sta_ui [$end slack]] >= [dict get $limits $pin]} {
-      continue
-    }
-    set cells [path_cells [$end path] [expr {$side eq "min"}]]
-    if {$side eq "min" && [$end target_clk_path] ne "NULL"} {
-      set cells [dict merge $cells [path_cells [$end target_clk_path] 1]]
-    }
-    foreach dbinst [dict keys $cells] {
-      if {[dict exists $moved $dbinst]} {
-        dict set blamed $dbinst 1
-        dict set explained $pin 1
-      }
-    }
-  }
-
-  # A loss no path explains falls on the round's cells in the endpoint's fanin.
-  foreach pin [dict keys $limits] {
-    if {[dict exists $explained $pin]} {
-      continue
-    }
-    foreach cell [get_cells -of_objects [get_fanin -to [get_pins $pin] -flat]] {
-      set dbinst [sta::sta_to_db_inst $cell]
-      if {[dict exists $moved $dbinst]} {
-        dict set blamed $dbinst 1
-        dict set explained $pin 1
-      }
-    }
-    if {![dict exists $explained $pin]} {
-      return $moved
-    }
-  }
-  return $blamed
-}
-
 # Rounds, largest slack first
 # Each round raises every candidate whose slack clears the threshold, then reverts the raised cells
-# that a failing endpoint blames and times again, until the rule holds. A reverted SLVT cell may try
-# LVT in a later round.
+# that a failing endpoint blames and times again, until the rule holds in every held session. A
+# reverted SLVT cell may try LVT in a later round. A flop's hold time grows by about a picosecond
+# on RVT, so a flop whose data pins hold less than the guard above the margin is not tried.
 set round_log {}
 set guarded {}
+set sequential {}
 set tried 0
 set reverted_total 0
 foreach threshold {250 160 100 65 45 32} {
   set round_start [clock milliseconds]
   set moved {}
-  foreach inst $candidates {
-    set dbinst [sta::sta_to_db_inst $inst]
+  set pairs {}
+  dict for {name slacks} [candidate_slacks] {
+    lassign $slacks setup hold
+    set dbinst [$block findInst $name]
+    if {$hold ne "-"} {
+      dict set sequential $dbinst 1
+    }
     set vt [next_vt $dbinst]
-    if {$vt eq "" || [worst_slack [dict get $setup_pins $inst] max] < $threshold} {
+    if {$vt eq "" || $setup < $threshold} {
       continue
     }
-    if {[dict exists $hold_pins $inst] && [worst_slack [dict get $hold_pins $inst] min] < $hold_margin + $flop_hold_guard} {
+    if {$hold ne "-" && $hold < $hold_margin + $flop_hold_guard} {
       dict set guarded $dbinst 1
       continue
     }
     dict unset guarded $dbinst
     dict set moved $dbinst [vt_of $dbinst]
+    lappend pairs $name $vt
   }
   dict for {dbinst vt} $moved {
     swap_vt $dbinst [next_vt $dbinst]
   }
+  ask [concat $held $reported] swap $pairs
   set raised [dict size $moved]
 
   set passes 0
-  while {[dict size [set failing [violations]]]} {
+  while {1} {
+    set failing {}
+    dict for {key lines} [ask $held violations] {
+      if {[llength $lines]} {
+        lappend failing $key
+        puts "vt_recover: round $threshold ps, $key: [llength $lines] endpoints fail the rule, first [lindex $lines 0]"
+      }
+    }
+    if {![llength $failing]} {
+      break
+    }
     if {[incr passes] > 25} {
       error "vt_recover: the round at $threshold ps does not settle"
     }
     set blamed {}
-    dict for {key limits} $failing {
-      lassign [split $key ,] scene side
-      set blamed [dict merge $blamed [blamed_cells $scene $side $limits $moved]]
+    dict for {key names} [ask $failing blame] {
+      foreach name $names {
+        dict set blamed $name 1
+      }
     }
-    dict for {dbinst one} $blamed {
+    if {![dict size $blamed]} {
+      error "vt_recover: endpoints in $failing fail the rule with no swap of the round at $threshold ps left to put back"
+    }
+    dict for {name one} $blamed {
+      set dbinst [$block findInst $name]
       dict lappend refused $dbinst [vt_of $dbinst]
       swap_vt $dbinst [dict get $moved $dbinst]
       dict unset moved $dbinst
     }
+    ask [concat $held $reported] revert [dict keys $blamed]
   }
+  ask [concat $held $reported] end_round
   incr tried $raised
   incr reverted_total [expr {$raised - [dict size $moved]}]
   lappend round_log [format "%9d %8d %8d %8d %9.0f" $threshold $raised [dict size $moved] [expr {$passes + 1}] \
@@ -453,7 +380,7 @@ dict for {dbinst master} $originals {
   set from [regsub {.*_} [$master getName] ""]
   set to [vt_of $dbinst]
   if {$from ne $to} {
-    dict incr swaps "[expr {[$master isSequential] ? {flop} : {logic}}] $from to $to"
+    dict incr swaps "[expr {[dict exists $sequential $dbinst] ? {flop} : {logic}}] $from to $to"
   }
 }
 
@@ -472,11 +399,12 @@ proc low_vt_reason {dbinst} {
 }
 
 set path_lines {}
-set worst_ends [find_timing_paths -scenes slow -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
-foreach end [lrange $worst_ends 0 9] {
+foreach line [dict get [ask func_SS worst_paths 10] func_SS] {
+  lassign $line slack endpoint names
   set counts {SL 0 L 0 R 0}
   set reasons {}
-  foreach dbinst [dict keys [path_cells [$end path] 0]] {
+  foreach name $names {
+    set dbinst [$block findInst $name]
     if {![regexp {_ASAP7_75t_(SL|L|R)$} [[$dbinst getMaster] getName] -> vt]} {
       continue
     }
@@ -489,8 +417,8 @@ foreach end [lrange $worst_ends 0 9] {
   dict for {reason count} $reasons {
     lappend why "$count $reason"
   }
-  lappend path_lines [format "%8.1f  %4d %4d %4d  %s" [sta::time_sta_ui [$end slack]] [dict get $counts SL] \
-    [dict get $counts L] [dict get $counts R] [get_full_name [$end pin]]] "          [join $why {, }]"
+  lappend path_lines [format "%8.1f  %4d %4d %4d  %s" $slack [dict get $counts SL] [dict get $counts L] \
+    [dict get $counts R] $endpoint] "          [join $why {, }]"
 }
 
 set kept_low {}
@@ -498,6 +426,12 @@ dict for {dbinst master} $originals {
   if {[vt_of $dbinst] ne "R"} {
     dict incr kept_low "[vt_of $dbinst], [low_vt_reason $dbinst]"
   }
+}
+
+foreach key [concat $held $reported] {
+  puts $::sessions($key) exit
+  catch {close $::sessions($key)}
+  close $::session_logs($key)
 }
 
 # Router check after the swaps
@@ -517,14 +451,20 @@ proc drc_markers {file} {
   return $markers
 }
 
+proc new_drc_markers {before after} {
+  set found {}
+  dict for {marker count} $after {
+    if {$count > [expr {[dict exists $before $marker] ? [dict get $before $marker] : 0}]} {
+      lappend found $marker
+    }
+  }
+  return $found
+}
+
 set markers_before [drc_markers $drc_before]
 set markers_after [drc_markers $drc_after]
-set new_markers {}
-dict for {marker count} $markers_after {
-  if {$count > [expr {[dict exists $markers_before $marker] ? [dict get $markers_before $marker] : 0}]} {
-    lappend new_markers $marker
-  }
-}
+set new_markers [new_drc_markers $markers_before $markers_after]
+
 
 # Report
 proc mix_line {label mix} {
@@ -545,19 +485,27 @@ puts $channel "            cells      LVT            SLVT            RVT"
 puts $channel [mix_line before $mix_before]
 puts $channel [mix_line after $mix_after]
 puts $channel ""
-puts $channel "Timing on extracted parasitics (ps), worst and total negative slack"
-puts $channel "mode        check          before WNS  before TNS   after WNS   after TNS"
-foreach {scene side} $checks {
-  set mode [expr {[string match shift_* $scene] ? "scan_shift" : "func"}]
-  set corner [regsub {^shift_} $scene ""]
-  lassign [dict get $figures_before $scene,$side] wns_before tns_before
-  lassign [dict get $figures_after $scene,$side] wns_after tns_after
-  puts $channel [format "%-11s %-13s %11.2f %11.2f %11.2f %11.2f" $mode "[expr {$side eq {max} ? {setup} : {hold}}] $corner" \
-    $wns_before $tns_before $wns_after $tns_after]
+puts $channel "Timing on extracted parasitics (ps), worst and total negative slack, one session a mode and corner"
+puts $channel "mode        check        before WNS  before TNS   after WNS   after TNS"
+foreach key [concat $held $reported] {
+  regexp {^(.*)_(SS|FF|TT)$} $key -> mode process
+  foreach side {max min} {
+    lassign [dict get $figures_before $key,$side] wns_before tns_before
+    lassign [dict get $figures_after $key,$side] wns_after tns_after
+    puts $channel [format "%-11s %-11s %11.2f %11.2f %11.2f %11.2f" $mode "[expr {$side eq {max} ? {setup} : {hold}}] $process" \
+      $wns_before $tns_before $wns_after $tns_after]
+  }
+}
+puts $channel "TT is reported only. Margins and closed endpoints under them:"
+dict for {key lines} $rule_lines {
+  foreach line $lines {
+    lassign $line side margin count
+    puts $channel [format "  %-14s %-5s margin %8.2f ps, %6d endpoints" $key [expr {$side eq {max} ? {setup} : {hold}}] $margin $count]
+  }
 }
 puts $channel ""
 puts $channel "Rule: every endpoint keeps at least the smaller of its closed slack and its check's margin,"
-puts $channel "[format %.0f $setup_margin] ps for setup at slow and [format %.0f $hold_margin] ps for hold at fast and slow, in func and scan_shift,"
+puts $channel "[format %.0f $setup_margin] ps for setup and [format %.0f $hold_margin] ps for hold, at SS and FF in func and scan_shift,"
 puts $channel "or the check's closed worst slack where that is larger, so no check loses worst slack."
 puts $channel "Flops are tried only with [format %.0f [expr {$hold_margin + $flop_hold_guard}]] ps of hold at their data pins."
 puts $channel ""
@@ -577,7 +525,7 @@ foreach kind [lsort [dict keys $kept_low]] {
   puts $channel [format "  %-34s %7d" $kind [dict get $kept_low $kind]]
 }
 puts $channel ""
-puts $channel "Ten worst setup paths at slow after recovery, cells by Vt and why the low ones stayed"
+puts $channel "Ten worst setup paths of func at SS after recovery, cells by Vt and why the low ones stayed"
 puts $channel "   slack    SL    L    R  endpoint"
 foreach line $path_lines {
   puts $channel $line
