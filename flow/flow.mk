@@ -242,9 +242,10 @@ $(VIEWS_OUT)/skiathos_ssa_%.lib: $(VIEWS_MODEL_SDC) $(VIEWS_COMMON) flow/views_l
 	$(call views_session,liberty_$*,VIEWS_CORNER=$(VIEWS_CORNER) VIEWS_MODEL_SDC=$(VIEWS_MODEL_SDC),flow/views_liberty.tcl)
 
 # Views check
-# The views must pass, and each bad case must fail on its own defect: an arc moved by 50 ps, the
-# notch obstructed, a tile pin on the west edge, an abstract of five pins, and constraints that need
-# the project's Tcl.
+# The views must pass, and each bad case must fail on its own defect: an arc moved by 50 ps and
+# another taken out, the notch obstructed, a tile pin on the west edge, an abstract of five pins, and
+# constraints that need the project's Tcl. The arc cases share one Liberty file and its flat timing,
+# both written by tests/cases/views_bad/make_arc_case.py.
 views_bad_case = status=0; python3 scripts/check_views.py --views $(VIEWS_OUT) --work $(VIEWS_WORK)/bad_$(1) $(2) \
   > $(VIEWS_WORK)/bad_$(1).out 2>&1 || status=$$?; cat $(VIEWS_WORK)/bad_$(1).out; \
   test $$status -eq 1 && grep -qF '$(3)' $(VIEWS_WORK)/bad_$(1).out \
@@ -255,7 +256,9 @@ check-views: $(VIEWS)
 	python3 scripts/check_views.py --views $(VIEWS_OUT) --spef $(VIEWS_SPEF) --model-sdc $(VIEWS_MODEL_SDC) \
 	  --work $(VIEWS_WORK)/check
 	$(call views_bad_case,arc,--only liberty --corners slow --liberty slow=$(VIEWS_BAD)/skiathos_ssa_ss.lib \
-	  --reference slow=$(VIEWS_BAD)/flat_slow.json,s_axis_shot_tdata[0] setup rise is -22.702 ps)
+	  --reference slow=$(VIEWS_BAD)/flat_slow.json,apb_paddr[5] setup rise is 537.313 ps)
+	$(call views_bad_case,arc_gone,--only liberty --corners slow --liberty slow=$(VIEWS_BAD)/skiathos_ssa_ss.lib \
+	  --reference slow=$(VIEWS_BAD)/flat_slow.json,apb_pwdata[3] hold fall to apb_pclk has no arc in the view)
 	$(call views_bad_case,notch,--only lef --lef $(VIEWS_BAD)/notch_obstructed.lef,M5: 1 obstructions inside the notch)
 	$(call views_bad_case,side,--only lef --lef $(VIEWS_BAD)/tile_pin_west.lef,m_axis_tile_tdata[0] is on the west side)
 	$(call views_bad_case,ports,--only ports --lef $(VIEWS_BAD)/tile_pin_west.lef,Liberty slow ports differ from the LEF)

@@ -14,16 +14,17 @@ ROOT = Path(__file__).resolve().parent.parent
 THREADS = 2
 TIMEOUT_S = 1200
 
-# Each Liberty arc must lie within this of flat timing. On run route-3 the setup and hold arcs agreed
-# to 0.001 ps, since they come out of the same search. The clock-to-output arcs were up to 1 ps low,
+# Each Liberty arc must lie within this of flat timing. On release 1.0 the setup and hold arcs agree
+# to 0.001 ps, since they come out of the same search. The clock-to-output arcs are up to 1.4 ps low,
 # because the model leaves out the wire of the port's own net. A load left in the model's constraints
-# made them 8 ps high, and a driving cell or a second corner in the session does more.
+# made them 8 ps high on run route-3, and a driving cell or a second corner in the session does more.
 TOLERANCE_PS = 5.0
 
 CORNERS = {"slow": "ss", "fast": "ff"}
 MODES = ("func", "scan_shift")
-INPUTS = (("s_axis_shot_tdata[0]", "clk"), ("apb_pwdata[0]", "apb_pclk"))
-OUTPUTS = (("m_axis_tile_tdata[0]", "clk"), ("apb_prdata[0]", "apb_pclk"))
+CHECK_SIDES = {"setup": "max", "recovery": "max", "hold": "min", "removal": "min"}
+CLOCK_EDGES = {"rising": "rise", "falling": "fall"}
+CLOCK_TREE = ("max_clock_tree_path", "min_clock_tree_path")
 
 METALS = tuple(f"M{index}" for index in range(1, 10))
 SIGNAL_LAYERS = ("M4", "M5", "M6", "M7")
@@ -159,58 +160,78 @@ class LibertyView:
             raise Unusable(f"{path}: no cell skiathos_ssa")
         self.pins = {}
         self.supplies = {group.args[0]: group.attributes.get("pg_type") for group in cells[0].find("pg_pin")}
+        self.bus_timing = [group.args[0] for group in cells[0].find("bus") if group.find("timing")]
         for group in cells[0].groups:
             members = group.find("pin") if group.kind == "bus" else [group] if group.kind == "pin" else []
             for pin in members:
                 self.pins[pin.args[0]] = pin
 
-    def timing(self, port, related, timing_type):
-        if port not in self.pins:
-            raise Unusable(f"{self.path}: no pin {port}")
-        found = [group for group in self.pins[port].find("timing")
-                 if group.attributes.get("related_pin") == related and group.attributes.get("timing_type") == timing_type]
-        if len(found) != 1:
-            raise Unusable(f"{self.path}: {port} has {len(found)} {timing_type} arcs to {related}")
-        return found[0]
+    def arcs(self, port, load, failures):
+        """Arcs of one pin, keyed (side, clock port, clock edge, data edge), in ps."""
+        found = {}
+        pin = self.pins[port]
+        direction = pin.attributes.get("direction")
+        for group in pin.find("timing"):
+            timing_type = group.attributes.get("timing_type", "combinational")
+            related = group.attributes.get("related_pin", "-")
+            kind, _, clock_edge = timing_type.rpartition("_")
+            if direction == "input" and kind in CHECK_SIDES and clock_edge in CLOCK_EDGES:
+                side = CHECK_SIDES[kind]
+                tables = {edge: group.find(f"{edge}_constraint") for edge in ("rise", "fall")}
+            elif direction == "output" and kind in ("rising", "falling") and clock_edge == "edge":
+                side, kind, clock_edge = "output", "clock_to_output", kind
+                tables = {edge: group.find(f"cell_{edge}") for edge in ("rise", "fall")}
+            else:
+                failures.append(f"{self.path}: {port} has a {timing_type} arc to {related}, "
+                                "which this check does not compare")
+                continue
+            if not any(tables.values()):
+                failures.append(f"{self.path}: {port} has a {timing_type} arc to {related} without tables")
+            for edge, table in tables.items():
+                if not table:
+                    continue
+                if len(table) != 1:
+                    raise Unusable(f"{self.path}: {port} {timing_type} has {len(table)} {table[0].kind} tables")
+                if side == "output":
+                    value = self.table_at(port, table[0], load)
+                else:
+                    values = numbers(table[0].attributes.get("values", []))
+                    if len(values) != 1:
+                        raise Unusable(f"{self.path}: {port} {kind} {edge}_constraint is not a scalar")
+                    value = values[0] * self.time_ps
+                key = (side, related, CLOCK_EDGES[clock_edge], edge)
+                if key in found:
+                    failures.append(f"{self.path}: {port} has two {kind} {edge} arcs to {related}")
+                found[key] = {"kind": kind, "value_ps": value}
+        return found
 
-    def check(self, port, related, kind, edge):
-        group = self.timing(port, related, f"{kind}_rising")
-        tables = group.find(f"{edge}_constraint")
-        if len(tables) != 1:
-            raise Unusable(f"{self.path}: {port} {kind} has no {edge}_constraint")
-        values = numbers(tables[0].attributes.get("values", []))
-        if len(values) != 1:
-            raise Unusable(f"{self.path}: {port} {kind} {edge}_constraint is not a scalar")
-        return values[0] * self.time_ps
+    def load_axis(self, port):
+        axes = []
+        for group in self.pins[port].find("timing"):
+            for table in group.find("cell_rise") + group.find("cell_fall"):
+                if "index_1" not in table.attributes:
+                    raise Unusable(f"{self.path}: {port} has a {table.kind} table without a load axis")
+                axes.append([value * self.load_ff for value in numbers(table.attributes["index_1"])])
+        return axes[0] if axes else None
 
-    def load_axis(self, port, related):
-        group = self.timing(port, related, "rising_edge")
-        tables = group.find("cell_rise")
-        if len(tables) != 1 or "index_1" not in tables[0].attributes:
-            raise Unusable(f"{self.path}: {port} has no cell_rise table over load")
-        return [value * self.load_ff for value in numbers(tables[0].attributes["index_1"])]
-
-    def clock_to_output(self, port, related, edge, load):
-        group = self.timing(port, related, "rising_edge")
-        tables = group.find(f"cell_{edge}")
-        if len(tables) != 1:
-            raise Unusable(f"{self.path}: {port} has no cell_{edge}")
-        axis = [value * self.load_ff for value in numbers(tables[0].attributes["index_1"])]
-        values = numbers(tables[0].attributes["values"])
-        if len(axis) != len(values):
-            raise Unusable(f"{self.path}: {port} cell_{edge} has {len(values)} values for {len(axis)} loads")
+    def table_at(self, port, table, load):
+        axis = [value * self.load_ff for value in numbers(table.attributes.get("index_1", []))]
+        values = numbers(table.attributes.get("values", []))
+        if not axis or len(axis) != len(values):
+            raise Unusable(f"{self.path}: {port} {table.kind} has {len(values)} values for {len(axis)} loads")
         for point, value in zip(axis, values):
             if abs(point - load) < 1e-6:
                 return value * self.time_ps
-        raise Unusable(f"{self.path}: {port} cell_{edge} has no load point {load} fF")
+        raise Unusable(f"{self.path}: {port} {table.kind} has no load point {load} fF")
 
 
 # Functional load of an output, from the mode's constraints
 
 def functional_load(sdc, port):
     loads = []
-    for match in re.finditer(r"^\s*set_load\s+(\S+)\s+\[get_ports\s+\{?([^}\]]*)\}?\]", Path(sdc).read_text(), re.M):
-        for pattern in match.group(2).split():
+    for match in re.finditer(r"^\s*set_load\s+(\S+)\s+\[get_ports\s+(?:\{([^}]*)\}|([^\s\]]+))\]", Path(sdc).read_text(),
+                             re.M):
+        for pattern in (match.group(2) or match.group(3)).split():
             expression = "".join(".*" if char == "*" else re.escape(char) for char in pattern)
             if re.fullmatch(expression, port):
                 loads.append(float(match.group(1)))
@@ -236,30 +257,154 @@ def openroad(script, environment, log):
     return text
 
 
-def measure(corner, loads, arguments):
+def measure(corner, ports, arguments):
     log = Path(arguments.work) / f"flat_{corner}.log"
-    outputs = " ".join(f"{port} {related} {loads[port]}" for port, related in OUTPUTS)
+    inputs = [f"{name} {port['related']}" for name, port in ports.items() if port["direction"] == "input"]
+    outputs = [f"{name} {port['related']} {port['load_ff']}" for name, port in ports.items()
+               if port["direction"] == "output"]
     text = openroad("flow/views_check.tcl", {
         "VIEWS_CORNER": corner,
         "VIEWS_NETLIST": str(Path(arguments.views) / "skiathos_ssa.v"),
         "VIEWS_SPEF": arguments.spef,
         "VIEWS_MODEL_SDC": arguments.model_sdc,
-        "VIEWS_INPUTS": " ".join(f"{port} {related}" for port, related in INPUTS),
-        "VIEWS_OUTPUTS": outputs,
+        "VIEWS_INPUTS": " ".join(inputs),
+        "VIEWS_OUTPUTS": " ".join(outputs),
     }, log)
-    arcs = []
-    for line in text.splitlines():
-        if line.startswith("ARC "):
-            kind, port, related, edge, value, load, path_pin = line.split()[1:]
-            arcs.append({"kind": kind, "port": port, "related": related, "edge": edge, "value_ps": float(value),
-                         "load_ff": None if load == "-" else float(load), "path_pin": path_pin})
-    expected = len(INPUTS) * 4 + len(OUTPUTS) * 2
-    if len(arcs) != expected:
-        raise Unusable(f"{log}: {len(arcs)} arcs measured, {expected} expected")
-    return {"generator": "scripts/check_views.py, flat timing by flow/views_check.tcl", "corner": corner, "arcs": arcs}
+    reference = {"generator": "scripts/check_views.py, flat timing by flow/views_check.tcl", "corner": corner,
+                 "clocks": {}, "ports": {}, "arcs": []}
+    for number, line in enumerate(text.splitlines(), 1):
+        words = line.split()
+        if not words or words[0] not in ("CLOCK", "PORT", "ARC"):
+            continue
+        if words[0] == "CLOCK" and len(words) == 4:
+            reference["clocks"][words[1]] = words[2]
+        elif words[0] == "PORT" and words[2:] == ["absent"]:
+            reference["ports"][words[1]] = {"absent": True}
+        elif words[0] == "PORT" and len(words) == 4 and words[3] == "unasked":
+            reference["ports"][words[1]] = {"direction": words[2], "unasked": True}
+        elif words[0] == "PORT" and len(words) == 6:
+            reference["ports"][words[1]] = {"direction": words[2], "value": words[3], "reached": int(words[4]),
+                                            "connected": int(words[5])}
+        elif words[0] == "ARC" and len(words) == 10:
+            kind, port, clock, clock_edge, edge, value, load, role, pin = words[1:]
+            reference["arcs"].append({"kind": kind, "port": port, "clock": clock, "clock_edge": clock_edge,
+                                      "edge": edge, "value_ps": float(value),
+                                      "load_ff": None if load == "-" else float(load), "role": role, "pin": pin})
+        else:
+            raise Unusable(f"{log}:{number}: unreadable answer '{line}'")
+    return reference
+
+
+def write_reference(path, reference):
+    """One port or arc a line, so that a copy reads in a diff."""
+    lines = ["{"]
+    for key in ("generator", "corner", "clocks"):
+        lines.append(f" {json.dumps(key)}: {json.dumps(reference[key])},")
+    ports = [f"  {json.dumps(name)}: {json.dumps(port)}" for name, port in reference["ports"].items()]
+    arcs = [f"  {json.dumps(arc)}" for arc in reference["arcs"]]
+    lines += [' "ports": {', ",\n".join(ports), " },", ' "arcs": [', ",\n".join(arcs), " ]", "}"]
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def bus_of(port):
+    match = re.fullmatch(r"(.+)\[(\d+)\]", port)
+    return (match.group(1), int(match.group(2))) if match else (port, None)
+
+
+def bus_names(ports):
+    bits = {}
+    for port in ports:
+        base, bit = bus_of(port)
+        if bit is not None:
+            bits.setdefault(base, []).append(bit)
+    return {base: f"{base}[{max(found)}:{min(found)}]" for base, found in bits.items()}
+
+
+def no_arc_reason(port):
+    if port["value"] in ("0", "1"):
+        return f"constant {port['value']} in functional mode"
+    far_end = "endpoints" if port["direction"] == "input" else "startpoints"
+    if port["connected"] == 0:
+        return f"no {far_end} in the netlist"
+    if port["reached"] == 0:
+        return f"its {port['connected']} {far_end} lie behind constants"
+    return f"{port['reached']} {far_end}, none with a constrained path"
+
+
+def compare(corner, liberty, ports, reference, source, arguments, failures, rows, notes, quiet):
+    """Every arc of both sides, one row per bus and kind."""
+    clock_ports = set(reference["clocks"].values())
+    flat = {}
+    for arc in reference["arcs"]:
+        if arc["clock"] not in reference["clocks"]:
+            raise Unusable(f"{source}: {arc['port']} is timed against {arc['clock']}, which is not a clock")
+        side = {"setup": "max", "hold": "min", "clock_to_output": "output"}[arc["kind"]]
+        key = (arc["port"], side, reference["clocks"][arc["clock"]], arc["clock_edge"], arc["edge"])
+        if key in flat:
+            raise Unusable(f"{source}: two {arc['kind']} {arc['edge']} arcs of {arc['port']} to {arc['clock']}")
+        if side == "output" and arc["port"] in ports and abs(arc["load_ff"] - ports[arc["port"]]["load_ff"]) > 1e-6:
+            raise Unusable(f"{source}: {arc['port']} was timed at {arc['load_ff']} fF, "
+                           f"the view's point is {ports[arc['port']]['load_ff']}")
+        flat[key] = arc
+
+    names = bus_names(set(ports) | set(reference["ports"]))
+    with_arcs = set()
+    for key in sorted(set(flat) | {(port,) + key for port, item in ports.items() for key in item["arcs"]}):
+        port, side, clock, clock_edge, edge = key
+        mine = ports[port]["arcs"].get(key[1:]) if port in ports else None
+        theirs = flat.get(key)
+        with_arcs.add(port)
+        if mine:
+            kind = mine["kind"]
+        elif theirs["role"] in ("recovery", "removal"):
+            kind = theirs["role"]
+        else:
+            kind = theirs["kind"]
+        base, bit = bus_of(port)
+        row = rows.setdefault((corner, names.get(base, port), kind),
+                              {"arcs": 0, "one_side": 0, "gap": None, "at": "", "failed": False})
+        towards = "from" if side == "output" else "to"
+        what = f"{port} {kind} {edge}" + (f" ({clock_edge} edge of {clock})" if clock_edge != "rise" else "")
+        if not theirs:
+            row["one_side"] += 1
+            row["failed"] = True
+            failures.append(f"{liberty}: {what} {towards} {clock} has no path in flat timing ({source})")
+            continue
+        if not mine:
+            row["one_side"] += 1
+            row["failed"] = True
+            failures.append(f"{liberty}: {what} {towards} {clock} has no arc in the view, flat timing "
+                            f"gives {theirs['value_ps']:.3f} ps at {theirs['pin']} ({source})")
+            continue
+        if kind in ("recovery", "removal") and theirs["role"] != kind:
+            failures.append(f"{liberty}: {what} is a {kind} arc, flat timing ends in a {theirs['role']} check")
+            row["failed"] = True
+        elif theirs["role"] in ("recovery", "removal") and theirs["role"] != kind:
+            notes.add(f"{port}: the view's {kind} arcs are {theirs['role']} checks in flat timing ({theirs['pin']})")
+        gap = mine["value_ps"] - theirs["value_ps"]
+        row["arcs"] += 1
+        if row["gap"] is None or abs(gap) > abs(row["gap"]):
+            row["gap"] = gap
+            row["at"] = (f"[{bit}] " if bit is not None else "") + edge
+        if abs(gap) > arguments.tolerance_ps:
+            row["failed"] = True
+            failures.append(f"{liberty}: {port} {kind} {edge} is {mine['value_ps']:.3f} ps, flat timing "
+                            f"{theirs['value_ps']:.3f} ps, a gap of {gap:.3f} ps beyond {arguments.tolerance_ps} ps")
+
+    # Ports without arcs
+    for port, item in sorted(reference["ports"].items()):
+        if item.get("unasked"):
+            failures.append(f"{liberty}: port {port} of the netlist is not in the view")
+        elif item.get("absent"):
+            failures.append(f"{liberty}: port {port} of the view is not in the netlist")
+        elif port not in clock_ports and port not in with_arcs:
+            quiet.setdefault(port, {}).setdefault(no_arc_reason(item), set()).add(corner)
 
 
 def check_liberty(arguments, failures):
+    rows = {}
+    notes = set()
+    quiet = {}
     for corner in arguments.corners:
         start = time.monotonic()
         process = CORNERS[corner]
@@ -271,46 +416,89 @@ def check_liberty(arguments, failures):
                         Path(arguments.work) / f"liberty_{corner}.log")
         if not re.search(r"^CELL \S+ \d+$", text, re.M):
             failures.append(f"{liberty}: OpenSTA found no cell in it")
+        for bus in view.bus_timing:
+            failures.append(f"{liberty}: bus {bus} has arcs of its own, which this check does not read")
+
+        # Clock ports are those with clock tree arcs.
+        clock_ports = {port for port, pin in view.pins.items()
+                       if any(group.attributes.get("timing_type") in CLOCK_TREE for group in pin.find("timing"))}
+        notes.add(f"{', '.join(sorted(clock_ports))}: clock ports, their clock tree arcs are not compared")
 
         # The load point of each clock-to-output arc is the axis value nearest the functional load.
-        loads = {}
-        for port, related in OUTPUTS:
-            target = functional_load(arguments.load_sdc, port)
-            loads[port] = min(view.load_axis(port, related), key=lambda point: (abs(point - target), point))
+        ports = {}
+        for port, pin in view.pins.items():
+            if port in clock_ports:
+                continue
+            direction = pin.attributes.get("direction")
+            item = {"direction": direction, "load_ff": None}
+            if direction == "output":
+                target = functional_load(arguments.load_sdc, port)
+                axis = view.load_axis(port)
+                item["load_ff"] = min(axis, key=lambda point: (abs(point - target), point)) if axis else target
+            elif direction != "input":
+                raise Unusable(f"{liberty}: {port} is {direction}, neither input nor output")
+            item["arcs"] = view.arcs(port, item["load_ff"], failures)
+            related = sorted({key[1] for key in item["arcs"]})
+            for clock in related:
+                if clock not in clock_ports:
+                    failures.append(f"{liberty}: {port} has arcs to {clock}, which is not a clock port of the view")
+            item["related"] = ",".join(clock for clock in related if clock in clock_ports) or "-"
+            ports[port] = item
 
         if corner in arguments.reference:
-            reference = json.loads(Path(arguments.reference[corner]).read_text())
             source = arguments.reference[corner]
+            reference = json.loads(Path(source).read_text())
+            if reference.get("corner") != corner or not {"clocks", "ports", "arcs"} <= set(reference):
+                raise Unusable(f"{source}: not flat timing of the {corner} corner")
         else:
-            reference = measure(corner, loads, arguments)
+            reference = measure(corner, ports, arguments)
             source = Path(arguments.work) / f"flat_{corner}.json"
-            source.write_text(json.dumps(reference, indent=1) + "\n")
+            write_reference(source, reference)
+        flat_clocks = set(reference["clocks"].values())
+        if flat_clocks != clock_ports:
+            failures.append(f"{liberty}: clock ports are {sorted(clock_ports)}, flat timing's {sorted(flat_clocks)}")
+        missing = sorted(set(ports) - set(reference["ports"]))
+        if missing:
+            raise Unusable(f"{source}: flat timing has no word on {len(missing)} ports, as {missing[:3]}")
+        compare(corner, liberty, ports, reference, source, arguments, failures, rows, notes, quiet)
+        print(f"Liberty {liberty} against flat timing ({source}), {corner} corner ({lap(start)})")
 
-        wanted = {(kind, port, edge) for port, _ in INPUTS for kind in ("setup", "hold") for edge in ("rise", "fall")}
-        wanted |= {("clock_to_output", port, edge) for port, _ in OUTPUTS for edge in ("rise", "fall")}
-        found = {(arc["kind"], arc["port"], arc["edge"]) for arc in reference["arcs"]}
-        if found != wanted:
-            raise Unusable(f"{source}: flat timing misses {sorted(wanted - found)}, or has more")
+    # Report
+    lines = [f"Liberty views against flat timing, every port, tolerance {arguments.tolerance_ps} ps "
+             "(gap is the view less flat timing)", ""]
+    lines.append(f"{'corner':6} {'bus':26} {'arc':16} {'arcs':>5} {'one side':>8} {'worst ps':>9} {'at':10} result")
+    for (corner, bus, kind), row in sorted(rows.items(), key=lambda item: (list(CORNERS).index(item[0][0]),
+                                                                        item[0][1], item[0][2])):
+        gap = f"{row['gap']:9.3f}" if row["gap"] is not None else f"{'-':>9}"
+        lines.append(f"{corner:6} {bus:26} {kind:16} {row['arcs']:5} {row['one_side']:8} {gap} {row['at']:10} "
+                     f"{'FAIL' if row['failed'] else 'pass'}")
+    lines += ["", "Ports with no arc in the view and no path in flat timing"]
+    names = bus_names(quiet)
+    grouped = {}
+    for port, reasons in quiet.items():
+        base, bit = bus_of(port)
+        for reason, corners in reasons.items():
+            grouped.setdefault((base, reason, tuple(sorted(corners))), []).append(bit)
+    if not grouped:
+        lines.append("none")
+    for (base, reason, corners), bits in sorted(grouped.items()):
+        label = base if bits == [None] else f"{base}{bit_ranges(bits)}"
+        lines.append(f"{label:26} {reason} ({', '.join(corners)})")
+    lines += ["", "Notes"] + sorted(notes)
+    report = "\n".join(lines) + "\n"
+    print("\n" + report, end="")
+    (Path(arguments.work) / "liberty_arcs.txt").write_text(report)
 
-        print(f"\nLiberty {liberty} against flat timing ({source}), {corner} corner")
-        print(f"{'port':24} {'arc':16} {'edge':4} {'load fF':>7} {'view ps':>9} {'flat ps':>9} {'gap ps':>7}")
-        for arc in reference["arcs"]:
-            port, related, kind, edge = arc["port"], arc["related"], arc["kind"], arc["edge"]
-            if kind == "clock_to_output":
-                if abs(arc["load_ff"] - loads[port]) > 1e-6:
-                    raise Unusable(f"{source}: {port} was timed at {arc['load_ff']} fF, the view's point is {loads[port]}")
-                value = view.clock_to_output(port, related, edge, arc["load_ff"])
-                load = f"{arc['load_ff']:.2f}"
-            else:
-                value = view.check(port, related, kind, edge)
-                load = "-"
-            gap = value - arc["value_ps"]
-            verdict = "" if abs(gap) <= arguments.tolerance_ps else "  GAP"
-            print(f"{port:24} {kind:16} {edge:4} {load:>7} {value:9.3f} {arc['value_ps']:9.3f} {gap:7.3f}{verdict}")
-            if verdict:
-                failures.append(f"{liberty}: {port} {kind} {edge} is {value:.3f} ps, flat timing {arc['value_ps']:.3f} ps, "
-                                f"a gap of {gap:.3f} ps beyond {arguments.tolerance_ps} ps")
-        print(f"({lap(start)})")
+
+def bit_ranges(bits):
+    bits = sorted(bits, reverse=True)
+    spans = []
+    for bit in bits:
+        if spans and spans[-1][1] == bit + 1:
+            spans[-1][1] = bit
+        else:
+            spans.append([bit, bit])
+    return "[" + ",".join(f"{high}:{low}" if high != low else f"{high}" for high, low in spans) + "]"
 
 
 # Abstract
