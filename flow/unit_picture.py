@@ -49,6 +49,7 @@ for lef in lefs:
 
 # Components and nets of the DEF
 database_units = 1000
+design = None
 die = None
 notch = None
 cells = {}
@@ -104,6 +105,8 @@ with open(def_file) as stream:
             die = pya.Box(min(corners[0::2]), min(corners[1::2]), max(corners[0::2]), max(corners[1::2]))
         elif words[0] == "UNITS":
             database_units = int(words[3])
+        elif words[0] == "DESIGN":
+            design = words[1]
 
 missing = sorted({cell[0] for cell in cells.values()} - set(macros))
 if missing:
@@ -154,8 +157,8 @@ top = layout.create_cell("unit_picture")
 layers = {name: layout.layer(index + 1, 0) for index, (name, color, instances) in enumerate(units)}
 register_layer = layout.layer(20, 0)
 outline_layer = layout.layer(21, 0)
-notch_layer = layout.layer(22, 0)
 text_layer = layout.layer(23, 0)
+note_layer = layout.layer(24, 0)
 
 counts = {name: 0 for name, color, instances in units}
 areas = dict(counts)
@@ -175,30 +178,59 @@ for name, (master, x, y, orientation, unit) in cells.items():
     counts[unit] += 1
     areas[unit] += width * height
 
-top.shapes(notch_layer).insert(notch)
-top.shapes(outline_layer).insert(pya.Region(die) - pya.Region(notch))
+outline = pya.Region(die) - pya.Region(notch)
+if outline.count() != 1 or outline[0].num_points() != 6:
+    raise RuntimeError("die outline is not an L")
+top.shapes(outline_layer).insert(outline)
 
-# Legend in the notch
-micron = database_units
+# Image frame
+# Sizes are in pixels. The die keeps its aspect ratio, the legend takes a column to its right and the
+# caption a line below it, so nothing is drawn in the notch.
+die_pixels = 700
+margin = 16
+legend_pixels = 240
+caption_pixels = 30
+pixel = die.width() / die_pixels
+width_pixels = margin + die_pixels + legend_pixels + margin
+height_pixels = margin + round(die.height() / pixel) + caption_pixels
+frame_left = die.left - margin * pixel
+frame_bottom = die.top + margin * pixel - height_pixels * pixel
+target = pya.DBox(frame_left, frame_bottom, frame_left + width_pixels * pixel,
+                  frame_bottom + height_pixels * pixel).transformed(pya.DCplxTrans(layout.dbu))
+
+# Legend beside the lower arm
 entries = [(name, layers[name]) for name, color, instances in units] + [("register file", register_layer)]
-left = notch.left + 5 * micron
-line_y = notch.top - 9 * micron
+left = die.right + 36 * pixel
+line_y = notch.bottom - 24 * pixel
 for label, layer in entries:
-    top.shapes(layer).insert(pya.Box(left, line_y, left + 5 * micron, line_y + 3 * micron))
-    top.shapes(text_layer).insert(pya.Text(label, left + 7 * micron, line_y + 0.3 * micron))
-    line_y -= 6 * micron
+    top.shapes(layer).insert(pya.Box(left, line_y - 6 * pixel, left + 20 * pixel, line_y + 6 * pixel))
+    label_text = pya.Text(label, left + 30 * pixel, line_y)
+    label_text.valign = pya.Text.VAlignCenter
+    top.shapes(text_layer).insert(label_text)
+    line_y -= 24 * pixel
 
-top.shapes(text_layer).insert(pya.Box(left, line_y + 1 * micron, left + 20 * micron, line_y + 2 * micron))
-top.shapes(text_layer).insert(pya.Text("20 \u00b5m", left + 22 * micron, line_y + 0.3 * micron))
+micron = database_units
+top.shapes(text_layer).insert(pya.Box(left, line_y - 1 * pixel, left + 20 * micron, line_y + 2 * pixel))
+scale_text = pya.Text("20 \u00b5m", left + 20 * micron + 10 * pixel, line_y)
+scale_text.valign = pya.Text.VAlignCenter
+top.shapes(text_layer).insert(scale_text)
+
+# Caption and run name
+caption_y = die.bottom - 22 * pixel
+top.shapes(text_layer).insert(pya.Text("Placed cells of %s by unit" % design, die.left, caption_y))
+run_name = globals().get("run", "")
+if run_name:
+    run_text = pya.Text(run_name, frame_left + (width_pixels - margin) * pixel, caption_y)
+    run_text.halign = pya.Text.HAlignRight
+    top.shapes(note_layer).insert(run_text)
 
 # View
 view = pya.LayoutView()
 view.show_layout(layout, False)
 view.clear_layers()
-styles = [(notch_layer, "#f4f4f4", "#f4f4f4", 0, 1)]
-styles += [(layers[name], color, color, 0, 1) for name, color, instances in units]
-styles += [(register_layer, "#fde3c8", "#303030", 0, 2), (outline_layer, "#303030", "#303030", 1, 1),
-           (text_layer, "#202020", "#202020", 0, 0)]
+styles = [(layers[name], color, color, 0, 1) for name, color, instances in units]
+styles += [(register_layer, "#fde3c8", "#303030", 0, 2), (outline_layer, "#202020", "#202020", 1, 2),
+           (note_layer, "#707070", "#707070", 0, 0), (text_layer, "#202020", "#202020", 0, 0)]
 for layer, fill, frame, pattern, width in styles:
     info = layout.get_info(layer)
     properties = pya.LayerPropertiesNode()
@@ -214,15 +246,9 @@ view.set_config("cell-box-visible", "false")
 view.set_config("grid-show-ruler", "false")
 view.set_config("text-visible", "true")
 view.set_config("text-font", "0")
-view.set_config("text-color", "#202020")
 view.max_hier()
 
 # Image
-width_pixels = 800
-height_pixels = 560
-die_box = die.to_dtype(layout.dbu)
-pixel = die_box.width() * 1.02 / width_pixels
-target = pya.DBox(die_box.center(), die_box.center()).enlarged(pixel * width_pixels / 2, pixel * height_pixels / 2)
 # No oversampling: blending the sub-pixel cells doubles the PNG size and pales the unit colours.
 view.save_image_with_options(png, width_pixels, height_pixels, 0, 1, 0, target, False)
 
