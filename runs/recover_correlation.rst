@@ -175,6 +175,96 @@ on the two TT figures. Each setup and hold figure of the sign-off is the worst
 over its path groups, recovery and clock gating checks included, and so is
 each session's.
 
+After recovery
+--------------
+
+Run ``recover-2`` checked the stage against the sign-off after the swaps:
+``make signoff`` with the files of commit 8800bbd on a copy of ``route-4``'s build folder,
+so that only recovery and the stages after it ran. The recovery stage ran
+once on its own beside another copy and was copied in, since the first try
+inside the run was stopped by the kernel's out-of-memory killer: two copies of
+the stage's router check (about 18 GB each) had run at once. Every sign-off
+item passed except ``rebuilt``, whose committed views were still release
+1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Check
+     - Corner
+     - Before, sign-off
+     - After, stage
+     - After, sign-off
+   * - func
+     - setup
+     - SS
+     - 25.52
+     - 25.82
+     - 25.83
+   * - func
+     - setup
+     - FF
+     - 314.78
+     - 316.47
+     - 316.57
+   * - func
+     - hold
+     - SS
+     - 16.16
+     - 27.06
+     - 27.07
+   * - func
+     - hold
+     - FF
+     - 5.54
+     - 6.50
+     - 6.50
+   * - scan_shift
+     - setup
+     - SS
+     - 4,811.86
+     - 4,818.71
+     - 4,818.71
+   * - scan_shift
+     - setup
+     - FF
+     - 5,074.47
+     - 5,079.42
+     - 5,079.38
+   * - scan_shift
+     - hold
+     - SS
+     - 16.16
+     - 27.06
+     - 27.07
+   * - scan_shift
+     - hold
+     - FF
+     - 5.54
+     - 6.50
+     - 6.50
+   * - func
+     - setup
+     - TT
+     - 238.21
+     - 239.83
+     - 240.19
+   * - func
+     - hold
+     - TT
+     - 15.76
+     - 16.97
+     - 16.97
+
+After the swaps the stage and the sign-off agree within 0.1 ps at SS and FF
+and 0.4 ps at TT; before them they agree to 0.01 ps. The stage times the
+swapped cells incrementally on the SPEF it extracted first, while the
+sign-off extracts and times the final database afresh, which is the likely
+source of the small gap. Every check keeps or raises its worst slack, and
+TNS stays zero. Func setup at FF, which release 1.0 lost (314.8 to
+289.9 ps), now rises to 316.6 ps. The stage took 964 s at four threads.
+
 Blame
 -----
 
@@ -188,9 +278,11 @@ loads of the path's nets, and reverted the same round whole. The third adds a
 last step, the round's cells in the modules of the path's cells. In it the
 same pass of the same round, with the same 63 failing endpoints to the last
 digit, found every endpoint explained, and the module step was needed once,
-in the 65 ps round. So which cells a pass blames can differ between runs
+in the 65 ps round. So which cells a pass blames differed once between runs
 from the same state, most likely where paths of equal slack are enumerated
-in a different order. The rule itself does not change, so every run holds
-the eight figures, but the Vt mix of one run need not repeat in the next.
+in a different order. Three later runs of the final stage, at one and two
+threads a session, made the same swaps round by round and the same Vt mix.
+The rule itself does not change, so any run holds the eight figures, but the
+Vt mix of one run is not proven to repeat in the next.
 Why the gate's slack moved was not found; the session log keeps its path.
 The trials ended at 78.9% RVT without the module step and 84.3% with it.

@@ -120,3 +120,14 @@ without the SRAMs.
      - 60,354
      - 9,456
      - ``recover_1.rst``
+   * - recover-2
+     - 8800bbd, on a copy of route-4's build folder
+     - Vt recovery timed one session a mode and corner, GDS, views, the whole sign-off: every item passes but ``rebuilt`` (views of release 1.0 still committed)
+     - +25.8
+     - 0
+     - +6.5
+     - 0
+     - 0 router markers, 0 DRC beyond stock
+     - 60,354
+     - 9,456
+     - ``recover_correlation.rst``
