@@ -7,12 +7,13 @@ instantiates it eight times, once for each group of beam-array rows. This page
 gives what the chip must provide around it and what it can expect at the
 block's edges.
 
-Measured figures come from run ``route-4``, whose layout was built at commit
-f313d02 from an empty build folder and signed off at the same commit. Each
-table of measured figures names its run and where its figures were taken, and
-the figures of a later run replace them table by table. Run ``route-4`` was
-built before the Vt recovery stage after detailed routing was added, so its
-figures do not include that stage.
+Measured figures come from run ``release-1.0.1``, one ``make signoff`` from a
+clean clone into an empty build folder at the release commit. It routes the
+same database as run ``route-4`` and takes it through the Vt recovery stage,
+which times each mode and corner in a session of its own, then through fill,
+the views and the sign-off. Each table of measured figures names its run and
+where its figures were taken, and the figures of a later run replace them
+table by table.
 
 Outline
 -------
@@ -65,7 +66,8 @@ Signal pins sit 0.384 um apart along their edge, and neighbours alternate
 between two layers, and pins on one layer are 0.768 um apart. Each pin is a
 rectangle of its layer's width (0.024 um on M4 and M5, 0.032 um on M6 and M7)
 that reaches 0.2 um into the block from the edge. Positions are pin centres
-along the edge. The table is read from the routed DEF of run ``route-4``.
+along the edge. The table is read from the final DEF of run
+``release-1.0.1``.
 
 .. list-table::
    :header-rows: 1
@@ -145,8 +147,8 @@ for ``VSS``, and the block has no other supply pin. The chip's grid must land
 on them. Every strap is 1.600 um wide, and the straps of each net are 10.8 um
 apart. Each ``VDD`` strap lies 3.2 um east of a ``VSS`` strap, and the
 easternmost ``VSS`` strap has no ``VDD`` strap beside it. The six easternmost
-straps of each net stop below the notch. The table is read from the routed DEF
-of run ``route-4``.
+straps of each net stop below the notch. The table is read from the final DEF
+of run ``release-1.0.1``.
 
 .. list-table::
    :header-rows: 1
@@ -183,8 +185,8 @@ Grid layers
 
 M8 and M9 carry the block's mesh and nothing else. The core's M7 straps join
 M6 to it, and two M7 straps of each net over every register file take the
-file's current straight up to M8. The figures are those of the grid stage as
-committed in f313d02, which built the grid of run ``route-4``.
+file's current straight up to M8. The figures are those of the grid stage
+that built the grid of run ``release-1.0.1``.
 
 .. list-table::
    :header-rows: 1
@@ -237,28 +239,28 @@ gets what remains of the chip's limit after the block's 3% on each rail.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure, run ``route-4``, sign-off ``ir`` and ``power``
+   * - Figure, run ``release-1.0.1``, sign-off ``ir`` and ``power``
      - ``VDD``
      - ``VSS``
    * - Block's share of the limit
      - 3% (21 mV)
      - 3% (21 mV)
    * - Worst drop inside the block
-     - 1.53% (10.7 mV)
-     - 1.61% (11.2 mV)
+     - 1.51% (10.6 mV)
+     - 1.59% (11.1 mV)
    * - Where
      - ``clkbuf_sram_5``, at (146.1, 47.3)
      - ``clkbuf_sram_5``, at (146.1, 47.5)
    * - Power on the workload at TT
-     - 99.4 mW
-     - 99.4 mW
+     - 98.4 mW
+     - 98.4 mW
    * - Mean supply current
-     - 142 mA
-     - 142 mA
+     - 141 mA
+     - 141 mA
 
-Run ``route-4`` keeps both rails within the block's share. The worst drop is
-at the clock buffer beside the register file of bank 5, in the leg below the
-notch.
+Run ``release-1.0.1`` keeps both rails within the block's share. The worst
+drop is at the clock buffer beside the register file of bank 5, in the leg
+below the notch.
 
 Clocks
 ------
@@ -287,9 +289,9 @@ Arrivals run from the clock pin to the register clock pins on the rising
 edge. The earliest is an early arrival and the latest a late one, with 5% OCV
 on both. The mean is the one that the port budgets count from. For ``clk`` the
 earliest arrival is a register file's, whose branches are hung early on
-purpose. The figures are from run ``route-4``. The means are the sign-off's,
-and the earliest and latest arrivals come from the flow's clock report after
-fill, which loads no typical corner.
+purpose. The figures are from run ``release-1.0.1``. The means are the
+sign-off's, and the earliest and latest arrivals come from the flow's clock
+report after fill, which loads no typical corner.
 
 .. list-table::
    :header-rows: 1
@@ -302,9 +304,9 @@ fill, which loads no typical corner.
      - Latest (ps)
    * - ``clk``
      - SS
-     - 276.6
+     - 276.5
      - 177.2
-     - 344.2
+     - 344.1
    * - ``clk``
      - TT
      - 203.2
@@ -312,7 +314,7 @@ fill, which loads no typical corner.
      -
    * - ``clk``
      - FF
-     - 162.3
+     - 162.2
      - 104.8
      - 198.5
    * - ``apb_pclk``
@@ -339,8 +341,8 @@ straight from registers. ``s_axis_shot_tready`` and ``m_axis_tile_tvalid``
 are each a register ANDed with the synchronized reset, and the reset
 synchronizer counts among their registers. ``m_axis_tile_tready`` and the APB
 ports pass logic on the way to and from theirs. The ranges are midway between
-early and late arrival, from a timing session on the routed database of run
-``route-4``.
+early and late arrival, from a timing session on the final database of run
+``release-1.0.1``.
 
 .. list-table::
    :header-rows: 1
@@ -354,23 +356,23 @@ early and late arrival, from a timing session on the routed database of run
    * - Shot input
      - 65
      - ``clk``
-     - 253.0 to 285.6
-     - 151.2 to 176.5
+     - 253.0 to 285.3
+     - 151.2 to 176.3
    * - ``s_axis_shot_tready``
      - 2
      - ``clk``
-     - 259.5 to 273.5
-     - 153.8 to 165.8
+     - 259.5 to 273.3
+     - 153.8 to 165.7
    * - Tile output
      - 148
      - ``clk``
-     - 273.5 to 284.6
-     - 161.9 to 167.5
+     - 273.3 to 284.5
+     - 161.9 to 167.4
    * - ``m_axis_tile_tready``
      - 20
      - ``clk``
-     - 270.2 to 277.8
-     - 160.2 to 167.2
+     - 270.1 to 277.6
+     - 160.1 to 167.0
    * - APB input
      - 352
      - ``apb_pclk``
@@ -379,14 +381,14 @@ early and late arrival, from a timing session on the routed database of run
    * - APB output
      - 34
      - ``apb_pclk``
-     - 112.8 to 114.7
-     - 66.2 to 68.0
+     - 112.6 to 114.7
+     - 66.1 to 68.0
 
 The sign-off holds every port register within 5% of the period of the mean
-arrival, 44.4 ps for ``clk``. In functional mode run ``route-4`` has them
-within 23.5 ps at SS, 15.1 ps at TT and 14.2 ps at FF. ``m_axis_tile_tready``
-also enables the clock gate of the output FIFO, whose clock arrives at
-162.7 ps at SS and 96.0 ps at FF.
+arrival, 44.4 ps for ``clk``. In functional mode run ``release-1.0.1`` has
+them within 23.4 ps at SS, 15.1 ps at TT and 14.1 ps at FF.
+``m_axis_tile_tready`` also enables the clock gate of the output FIFO, whose
+clock arrives at 162.7 ps at SS and 96.0 ps at FF.
 
 Resets
 ------
@@ -494,27 +496,27 @@ clock from the pin.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Slack left, run ``route-4``, sign-off ``slack``
+   * - Slack left, run ``release-1.0.1``, sign-off ``slack``
      - Setup at SS (ps)
      - Hold at FF (ps)
    * - Shot input
-     - 247.6
-     - 25.0
+     - 228.5
+     - 29.0
    * - ``s_axis_shot_tready``
-     - 210.5
-     - 66.3
+     - 200.2
+     - 78.2
    * - Tile output
-     - 261.5
-     - 38.9
+     - 252.2
+     - 48.3
    * - ``m_axis_tile_tready``
-     - 108.1
-     - 23.0
+     - 109.4
+     - 29.1
    * - APB input
-     - 4,811.9
-     - 13.5
+     - 4,818.7
+     - 19.0
    * - APB output
-     - 5,299.7
-     - 47.3
+     - 5,286.9
+     - 50.4
 
 ``m_axis_tile_tready`` keeps the least setup slack, at the enable of the
 output FIFO's clock gate.
@@ -526,7 +528,8 @@ Scan shift runs at 100 MHz on both clocks with ``test_mode`` and ``scan_en``
 at 1. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The clock tree
 stage orders each chain again along the clock leaves and keeps its flip-flops,
 so the lengths stay those of the scan stitch. The table is read from the chain
-list of the clock tree stage of run ``route-4``, which holds the final order.
+list of the clock tree stage of run ``release-1.0.1``, which holds the final
+order.
 
 .. list-table::
    :header-rows: 1

@@ -10,7 +10,7 @@ SRAM banks. Closed tiles are read out in column, pass and row order on a
 128-bit AXI4-Stream and cleared as they are read. An APB3 port on its own
 100 MHz clock sets pass offsets and stripe geometry and reads the counters.
 
-The block is closed flat on ASAP7 at 1.125 GHz (888.889 ps) with about 50,000
+The block is closed flat on ASAP7 at 1.125 GHz (888.889 ps) with about 60,000
 placed cells and eight fakeregfile_128x64 macros. What is seen at the ports and
 registers is given in the interface document, which is the reference for
 verification. This page explains how the block works and why it is built as it
@@ -339,9 +339,9 @@ and ``apb_pclk`` to one period of the clock that they enter, with
 a disabled arc or a clock group. Clock groups would remove the bounds on the
 crossings, so a path between the two clocks that no exception names stays
 timed and fails. The endpoint counts are those of the sign-off run of
-``route-4``, for each exception alone, and a bound covers the same endpoints
-as the hold cut that goes with it. The pins that a case analysis holds were
-counted on the routed database of the same run.
+``release-1.0.1``, for each exception alone, and a bound covers the same
+endpoints as the hold cut that goes with it. The pins that a case analysis
+holds were counted on the final database of the same run.
 
 .. list-table::
    :header-rows: 1
@@ -405,16 +405,16 @@ counted on the routed database of the same run.
      - 12, with 3,564 endpoints
      - A bound and its hold cut count as two
 
-The sign-off run of ``route-4`` counts 29 exceptions, the 25 path exceptions
-of both modes and the four case analyses. Its 4,034 excepted endpoints are
-the sum of the endpoints of every path exception over both modes, and an
-endpoint under a bound and its hold cut counts twice. The resets give 3,126
-of them, almost all in scan shift, the held registers of the crossings 876,
-the synchronizers' first stages 24 and the scan inputs 8. Counted once, the
-exceptions cover 239 endpoints in ``func`` and 1,782 in ``scan_shift``. The
-run timed 51,783 endpoints, 25,884 in ``func`` and 25,899 in ``scan_shift``.
-It records the endpoints of each exception in its timing audit, and an
-exception that widens shows in its record check.
+The sign-off run of ``release-1.0.1`` counts 29 exceptions, the 25 path
+exceptions of both modes and the four case analyses. Its 4,034 excepted
+endpoints are the sum of the endpoints of every path exception over both
+modes, and an endpoint under a bound and its hold cut counts twice. The resets
+give 3,126 of them, almost all in scan shift, the held registers of the
+crossings 876, the synchronizers' first stages 24 and the scan inputs 8.
+Counted once, the exceptions cover 239 endpoints in ``func`` and 1,782 in
+``scan_shift``. The run timed 51,783 endpoints, 25,884 in ``func`` and 25,899
+in ``scan_shift``. It records the endpoints of each exception in its timing
+audit, and an exception that widens shows in its record check.
 
 Floorplan
 ---------
@@ -743,11 +743,11 @@ port budgets count from the registers' mean clock arrival.
 Register file lead after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In run ``route-4`` the tree stage left the files 17.0 to 30.2 ps ahead of
-their earliest launching registers, and after routing they led by 14.3 to
-28.8 ps. Routing took the most from bank 4, whose lead fell from 25.5 to
-14.3 ps. Hold at FF still passed on every input of every file. The lead that a
-file needs follows from its worst hold slack.
+In run ``release-1.0.1`` the tree stage left the files 17.0 to 30.2 ps ahead
+of their earliest launching registers, and after routing and Vt recovery they
+led by 14.3 to 28.6 ps. Routing took the most from bank 4, whose lead fell
+from 25.5 to 14.3 ps. Hold at FF still passed on every input of every file.
+The lead that a file needs follows from its worst hold slack.
 
 A branch that becomes d ps slower moves the file's early clock arrival, on
 which the lead is measured, by 0.95d, and its late arrival, which the hold
@@ -759,9 +759,10 @@ their shared tree, but the derates scale delays and not the file's 50 ps
 hold, which comes from a view at typical only. The 5 ps are a tenth of it.
 
 The leads are at FF, from the flow's clock report after fill, and the slacks
-are from the FF hold check of the sign-off run, both of run ``route-4``. The
-clock report also gives each file's worst hold slack and the lead it needs,
-and in ``route-4`` its slacks agree with the sign-off run's to 0.1 ps.
+are from the FF hold check of the sign-off run, both of run
+``release-1.0.1``. The clock report also gives each file's worst hold slack
+and the lead it needs, and in ``release-1.0.1`` its slacks agree with the
+sign-off run's to 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -774,65 +775,67 @@ and in ``route-4`` its slacks agree with the sign-off run's to 0.1 ps.
      - Lead for zero slack (ps)
      - Lead needed (ps)
    * - 0
-     - 19.0
-     - 8.0
+     - 18.8
+     - 16.0
      - ``waddr_in[0]``
-     - 11.8
-     - 16.8
+     - 4.4
+     - 9.4
    * - 1
-     - 16.4
-     - 11.9
-     - ``wdata_in[63]``
-     - 5.6
-     - 10.6
+     - 16.3
+     - 13.6
+     - ``wdata_in[45]``
+     - 4.1
+     - 9.1
    * - 2
-     - 21.3
-     - 6.0
-     - ``wdata_in[58]``
-     - 15.8
-     - 20.8
+     - 21.2
+     - 6.5
+     - ``wdata_in[52]``
+     - 15.3
+     - 20.3
    * - 3
-     - 22.4
-     - 8.8
-     - ``waddr_in[3]``
-     - 14.4
-     - 19.4
+     - 22.2
+     - 11.3
+     - ``waddr_in[4]``
+     - 12.0
+     - 17.0
    * - 4
      - 14.3
+     - 9.7
+     - ``waddr_in[1]``
      - 5.5
-     - ``raddr_in[5]``
-     - 9.3
-     - 14.3
+     - 10.5
    * - 5
-     - 26.6
-     - 27.1
+     - 26.4
+     - 38.1
      - ``raddr_in[1]``
-     - 2.1
-     - 7.1
+     - -8.1
+     - -3.1
    * - 6
-     - 28.8
-     - 21.9
-     - ``raddr_in[0]``
-     - 9.0
-     - 14.0
+     - 28.6
+     - 27.5
+     - ``wdata_in[39]``
+     - 3.7
+     - 8.7
    * - 7
      - 17.8
-     - 13.0
+     - 12.8
      - ``wdata_in[3]``
-     - 6.1
-     - 11.1
+     - 6.3
+     - 11.3
 
-Bank 2 needs the most, 20.8 ps. Its worst path is launched by a register that
-clocks 1.9 ps after its earliest launcher, and the check takes back 4.6 ps of
-pessimism on the tree that the two clock paths share. Bank 4 needs 14.3 ps,
-exactly its lead. Its worst path starts 4.3 ps after its earliest launcher,
-and the check takes nothing back. Banks 1 and 7 take back 10.4 and 14.6 ps,
-so they need only 10.6 and 11.1 ps. The planned 25 ps covers every
-bank of this run, but after routing banks 2 and 4 keep no more lead than they
-need. The figures hold for this run's taps and placement only, because
-another tap changes the shared part of the tree, and they are worked out again
-from every routed run. Setup into the files at SS keeps at least 456 ps of
-slack, which a longer lead can spend.
+Bank 2 needs the most, 20.3 ps. Its worst path is launched by a register that
+clocks 1.8 ps after its earliest launcher, and the check takes back 4.6 ps of
+pessimism on the tree that the two clock paths share. Bank 4 held with 5.5 ps
+before Vt recovery (run ``route-4``) and holds with 9.7 ps after it, so it
+needs 10.5 ps of its 14.3 ps lead. Its worst path starts at its earliest
+launcher, and the check takes nothing back. Banks 1 and 7 take back 10.4 and
+14.6 ps, so they need only 9.1 and 11.3 ps, and bank 5 holds with 38.1 ps and
+needs no lead at all. The planned 25 ps covers every bank of this run, but
+after routing bank 2 keeps only 0.9 ps more lead than it needs. The figures
+hold for this run's taps and placement only, because another tap changes the
+shared part of the tree, and they are worked out again from every routed run.
+Setup into the files at SS keeps at least 425 ps of slack, which a longer lead
+can spend.
 
 Scan chains
 ~~~~~~~~~~~
@@ -859,9 +862,58 @@ a chain takes its leaves in bands of falling arrival at SS, 15 ps wide, and
 walks each band leaf by leaf and each leaf flop by flop, nearest first. A step
 to a later leaf inside a band costs at most about 15 ps at SS, which the
 flop's clock-to-output of about 56 ps covers. The chains grow about twice as
-long, and the hold buffers on scan inputs fall by four fifths (``route-4``).
-The final chain list is ``reports/4_1_scan_chains.txt``, which the shift check
-of the routed netlist reads.
+long, and the hold buffers on scan inputs fall by four fifths
+(``release-1.0.1``). The final chain list is ``reports/4_1_scan_chains.txt``,
+which the shift check of the routed netlist reads.
+
+Vt recovery
+~~~~~~~~~~~
+
+After detailed routing, the recovery stage raises cells from SLVT to LVT or
+RVT and from LVT to RVT where slack allows. It times each mode at SS, FF and
+TT in a session of its own, with that corner's Liberty alone, as the sign-off
+does, and it guards setup and hold at SS and FF. A swap is put back if it
+takes an endpoint below the smaller of its slack before recovery and its
+check's margin (25 ps for setup, 5 ps for hold), and no check may lose worst
+slack. TT is timed for the report only. Cells on clock nets, the clock gates
+and the register files keep their masters. The Vt shares are counted by
+instance without tap, fill and decap, and the slacks are the sign-off's worst
+func slacks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before recovery, run ``route-4``
+     - After recovery, run ``release-1.0.1``
+   * - SLVT
+     - 18.8%
+     - 3.0%
+   * - LVT
+     - 31.0%
+     - 12.7%
+   * - RVT
+     - 50.2%
+     - 84.3%
+   * - Setup at SS (ps)
+     - 25.5
+     - 25.8
+   * - Setup at FF (ps)
+     - 314.8
+     - 316.6
+   * - Setup at TT (ps)
+     - 238.2
+     - 240.2
+   * - Hold at SS (ps)
+     - 16.2
+     - 27.1
+   * - Hold at FF (ps)
+     - 5.5
+     - 6.5
+   * - Hold at TT (ps)
+     - 15.8
+     - 17.0
 
 Floorplan check
 ~~~~~~~~~~~~~~~
@@ -1063,8 +1115,8 @@ sends. No exclusion is used. The coverage and mutant checks run in CI
 from RTL freeze on.
 
 Every run of the bench also passes on the synthesized netlist and on the
-routed netlist of run ``route-3``, from three random starts and from all
-ones, in the sign-off tool's gate-level check. The routed netlist also passes
+final netlist of run ``release-1.0.1``, from three random starts and from all
+ones, in the sign-off tool's gate-level check. The final netlist also passes
 the scan shift check through all eight chains and the four-state run after
 reset.
 
