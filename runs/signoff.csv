@@ -11,11 +11,11 @@ skiathos_ssa,core_area_um2,24045.8
 skiathos_ssa,die_area_um2,24734.4
 skiathos_ssa,excepted_endpoints,4034
 skiathos_ssa,exceptions,29
-skiathos_ssa,hold_slack_ns,0.006879
+skiathos_ssa,hold_slack_ns,0.006503
 skiathos_ssa,max_delays_ns,10.8889
 skiathos_ssa,period_ns,0.888889
-skiathos_ssa,power_mw,98.3842
-skiathos_ssa,setup_slack_ns,0.02557
+skiathos_ssa,power_mw,98.4223
+skiathos_ssa,setup_slack_ns,0.025825
 skiathos_ssa,synth_cells,54723
 skiathos_ssa,timed_endpoints,51783
 skiathos_ssa,wire_length_um,350794
