@@ -131,3 +131,14 @@ without the SRAMs.
      - 60,354
      - 9,456
      - ``recover_correlation.rst``
+   * - release-1.0.1
+     - 5d6d84b, clean clone, empty build folder
+     - Synthesis to GDS, Vt recovery, views, the whole sign-off: SIGNOFF PASS, 29 checks, lock and rebuilt among them (release 1.0.1)
+     - +25.8
+     - 0
+     - +6.5
+     - 0
+     - 0 router markers, 0 DRC beyond stock
+     - 60,354
+     - 9,456
+     - ``release_1_0_1.rst``

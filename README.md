@@ -9,44 +9,70 @@ row order, and are cleared as they are read. An APB3 port on its own clock sets
 the geometry and reads the counters. The block is closed flat on ASAP7 at
 1.125 GHz, with eight fakeregfile_128x64 macros.
 
-![Placed cells of release 1.0 by unit](doc/figures/units.png)
+![Placed cells of release 1.0.1 by unit](doc/figures/units.png)
 
-Standard cells of release 1.0 (run `recover-1`) coloured by unit, with the
-eight register files and the notch in the northeast corner, which is left for
-the formatter. The front end and the APB slave sit in the west, the lanes along
-the lower leg, the arbiter and crossbar at the elbow, the banks around their
-register files in the upper leg and under the notch, and eviction along the
-notch's inner edge, where the tile output pins are.
+Standard cells of release 1.0.1 (run `release-1.0.1`) coloured by unit, inside
+the L outline; the notch in the northeast corner is left for the formatter.
+The front end and the APB slave sit in the west, the lanes along the lower leg,
+the arbiter and crossbar at the elbow, the banks around their register files
+in the upper leg and under the notch, and eviction along the notch's inner
+edge, where the tile output pins are.
 
-**Status: release 1.0, signed off.** One `make signoff` on the recovered
-database gives SIGNOFF PASS in both modes, with 27 checks passed, and every
-own check of the final database passes: the shift check through all eight
-chains, the four-state run after reset, the floorplan check, the Vt mix with
-TT leakage, and the views check. `signoff/pending` is empty. In that run
-`record` renewed `runs/signoff.csv`, and `rebuilt` had no committed view yet;
-once the views were committed, a run of `rebuilt` alone passed. Frozen,
-antenna, levels and faults do not apply to this block, and `lock` applies
-only where the locked limits' source folder sits beside the checkout, which a
-fresh clone lacks. The release run (`signoff run --release`) on the same build
-gives SIGNOFF PASS with 29 checks passed, `rebuilt` and `record` among them
-(`runs/recover_1.rst`).
+**Status: release 1.0.1, signed off.** One `make signoff JOBS=8
+SIGNOFF_FLAGS=--record` from a clean clone of commit 5d6d84b into an empty
+build folder (run `release-1.0.1`, 2 h 33 min) gives SIGNOFF PASS in both
+modes with 29 checks passed, `lock` and `rebuilt` among them, and every own
+check of the final database passes: the shift check through all eight chains,
+the four-state run after reset, the floorplan check, the Vt mix with TT
+leakage, and the views check. `signoff/pending` is empty. The run renewed
+`runs/signoff.csv`; with it committed (97aee51), `signoff run --release` on
+the same build gives SIGNOFF PASS with 30 checks passed, `lock`, `rebuilt` and
+`record` among them (`runs/release_1_0_1.rst`). Frozen,
+antenna, levels and faults do not apply to this block.
+
+Release 1.0.1 closes release 1.0's one miss. Vt recovery now times each mode
+at SS, FF and TT in an OpenROAD session of its own, which reads the same eight
+setup and hold figures as the sign-off to 0.01 ps, and no check loses worst
+slack at SS or FF (`runs/recover_correlation.rst`). Worst slack in ps from
+the sign-off runs, before recovery (the routed database, the same in both
+releases) and after:
+
+| Check | Before (`route-4`) | Release 1.0 (`recover-1`) | Release 1.0.1 (`release-1.0.1`) |
+|---|---|---|---|
+| func setup at SS | +25.52 | +25.57 | +25.83 |
+| func setup at FF | +314.78 | +289.87 | +316.57 |
+| func setup at TT | +238.21 | +195.06 | +240.19 |
+| func hold at SS | +16.16 | +34.06 | +27.07 |
+| func hold at FF | +5.54 | +6.88 | +6.50 |
+| scan_shift setup at FF | +5,074.47 | +5,079.44 | +5,079.38 |
+| scan_shift hold at FF | +5.54 | +6.88 | +6.50 |
+
+Holding setup at FF as well leaves a few more cells low than release 1.0 did:
+RVT 84.3% against 86.3%, SLVT 3.0% against 3.1%, and standard-cell leakage
+at TT 34.9 uW against 32.8 uW (127.3 uW before recovery).
 
 Open and unchecked:
 
-- Vt recovery lost setup slack at FF: func setup WNS at FF fell from 314.8 ps
-  (`route-4`) to 289.9 ps, because the stage held setup at SS only. A stage
-  that also holds setup at FF kept its own FF figure on `route-4`'s database,
-  but its session reads FF setup 17 ps above the sign-off's, so the fix is
-  not proven and not part of the release (`runs/recover_1.rst`).
 - Hold repair still puts 1,388 buffers on scan inputs, a fifth of the earlier
   6,644 but more than the few hundred aimed at (`runs/closure_scan_hold.rst`).
 - Sign-off counts each register file at its Liberty power on the workload plus
   the limits' 3 mW, about 9.2 mW, in the drop analysis, against the
   specification's estimate of 3 mW a file. The drop passes either way.
-- CI takes about 30 minutes against the 20 aimed at. The flow through placement
+- CI takes about 26 minutes against the 20 aimed at. The flow through placement
   alone takes 23 minutes, and the function checks run beside it.
-- The views check compares four ports' arcs with flat timing, not all 317, and
-  the netlist with physical cells was not compared with the layout.
+- In the recovery trials one endpoint, a lane FIFO clock gate enable, lost
+  0.1 ps with no swapped cell on its paths, their nets or its fanin, and the
+  cause was not found; the stage then blames the round's cells in the path's
+  modules. Which cells a pass blames differed once between two runs from the
+  same state, so the Vt mix is not proven to repeat from run to run, although
+  three later runs repeated it exactly.
+- The recovery stage runs two router checks of about 18 GB each; two copies of
+  the stage at once were stopped by the out-of-memory killer on 47 GB.
+- The flow's own repair stages and the fill stage's report still time both
+  corners in one session, with the bias that the recovery stage had: the fill
+  report reads func setup at FF 322.6 ps where the sign-off reads 316.6 ps.
+  Only the sign-off's figures are quoted.
+- The netlist with physical cells was not compared with the layout.
 
 ## RTL freeze
 
@@ -58,36 +84,35 @@ polygon, and the floorplan check holds every layout to the die size.
 
 ## Targets and results
 
-Release 1.0 is run `recover-1`: the routed database of run `route-4`, built
-by one `make signoff` from an empty build folder at commit f313d02, taken
-through Vt recovery, fill, the hand-off views, the whole sign-off run and the
-own checks by `make signoff` at commit 836f7b6, with the committed views
-checked by sign-off's `rebuilt` at commit 992f100. Paths and power that
-touch the SRAMs are estimates, because their timing and power views are
-abstract and typical only.
+Release 1.0.1 is run `release-1.0.1`: one `make signoff` from a clean clone of
+commit 5d6d84b into an empty build folder, from synthesis through routing (the
+same database as run `route-4`), Vt recovery, fill, the hand-off views, the
+whole sign-off run and the own checks. Paths and power that touch the SRAMs
+are estimates, because their timing and power views are abstract and typical
+only.
 
 | Target | Specification | Measured | Check | Run (commit) |
 |---|---|---|---|---|
-| Core clock | 1.125 GHz (888.889 ps) at SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | setup slack +25.6 ps at SS in func, +4,819 ps in scan shift, extracted | signoff `slack` | `recover-1` (836f7b6) |
-| Hold | 8 ps uncertainty, at SS and FF | +6.9 ps at FF, +34.1 ps at SS, both modes | signoff `slack` | `recover-1` (836f7b6) |
-| APB clock | 100 MHz, asynchronous | met; every crossing listed by scheme | signoff `slack`, `crossings` | `recover-1` (836f7b6) |
-| Port budgets | shot input 355 ps, tile output 310 ps, APB 4.5 ns | met; port registers within 23.5 ps of the mean arrival in func (limit 44.4 ps) | signoff `sdc`, `clocks` | `recover-1` (836f7b6) |
-| Modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | signoff `corners` | `recover-1` (836f7b6) |
-| Throughput, sustained workload | at least 0.7 updated words per lane cycle | 0.923 | bench `+test=workload` | `recover-1` (836f7b6) |
-| Cells | about 50,000 placed; LANES 3 to 5 | 54,723 synthesized, 60,354 placed with LANES = 3 (3,689 hold buffers) | signoff `size`, `placement` | `route-4` (f313d02), unchanged by `recover-1` |
-| Outline | fixed at RTL freeze: 192.456 x 128.520 um bounding box | 24,734.45 um2 | signoff `goals` | `recover-1` (836f7b6) |
-| Starting utilization | 54%, SRAMs and halos excluded | 54.6% at the floorplan; 59.3% after routing | floorplan check | at the floorplan, CI at 91ab3aa; after routing, `recover-1` (836f7b6) |
-| Scan | 8 chains, 0 to 6 core (balanced), 7 APB | 1,710 / 1,709 / 515 flops, ordered along the clock leaves; the shift check passes on the routed netlist | `make check-final` | `recover-1` (836f7b6) |
-| Routing | signals on M1 to M7, power on M8 and M9 | signals on M2 to M7, 0 router markers, 0 DRC beyond the stock markers, LVS clean | signoff `routing`, `drc`, `lvs` | `recover-1` (836f7b6) |
-| Static IR drop | 3% per rail at TT, 3 mW per SRAM | 1.59% (11.1 mV), the worse rail | signoff `ir` | `recover-1` (836f7b6) |
-| Clock slew | 60 ps at clock pins at TT | 26.6 ps at register clock pins (signoff), 39.7 ps worst leaf with the register file branches (flow report) | signoff `clocks` | `recover-1` (836f7b6) |
-| Power |  | 98.4 mW on the workload, 1.08 mW leakage at TT (estimate) | signoff `power` | `recover-1` (836f7b6) |
-| Vt mix | SLVT at most 28%, RVT at least 35% after recovery | before recovery (`route-4`) 18.8% SLVT, 50.2% RVT; after 3.1% SLVT, 86.3% RVT, 10.6% LVT of 60,354 cells | `make check-final-vt` | before `route-4` (f313d02), after `recover-1` (836f7b6) |
-| TT leakage | as low as slack allows | standard cells 127.3 uW before recovery, 32.8 uW after (OpenSTA); block 1.159 mW before, 1.064 mW after, 1.031 mW of it the register files' abstract views | `make check-final-vt` | before `route-4` (f313d02), after `recover-1` (836f7b6) |
-| Bench on netlists | passes on the synthesized and final netlists | passes from three random starts and all ones | signoff `gatesim` | `recover-1` (836f7b6) |
-| Bench coverage | 90% of lines and branches | 100% lines, 99.4% branches | signoff `coverage` | `recover-1` (836f7b6) |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95% | signoff `mutants` | `recover-1` (836f7b6) |
-| Hand-off views | GDS, LEF, scan-inserted netlist, Liberty at SS and FF, SPEF, SDC | written from the recovered database; the views check passes | `make views`, `make check-views`, signoff `rebuilt` | `recover-1` (836f7b6); `rebuilt` in the release run (91ab3aa) |
+| Core clock | 1.125 GHz (888.889 ps) at SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | setup slack +25.8 ps at SS in func, +4,819 ps in scan shift, extracted | signoff `slack` | `release-1.0.1` (5d6d84b) |
+| Hold | 8 ps uncertainty, at SS and FF | +6.5 ps at FF, +27.1 ps at SS, both modes | signoff `slack` | `release-1.0.1` (5d6d84b) |
+| APB clock | 100 MHz, asynchronous | met; every crossing listed by scheme | signoff `slack`, `crossings` | `release-1.0.1` (5d6d84b) |
+| Port budgets | shot input 355 ps, tile output 310 ps, APB 4.5 ns | met; port registers within 23.4 ps of the mean arrival in func (limit 44.4 ps) | signoff `sdc`, `clocks` | `release-1.0.1` (5d6d84b) |
+| Modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | signoff `corners` | `release-1.0.1` (5d6d84b) |
+| Throughput, sustained workload | at least 0.7 updated words per lane cycle | 0.923 | bench `+test=workload` | `release-1.0.1` (5d6d84b) |
+| Cells | about 50,000 placed; LANES 3 to 5 | 54,723 synthesized, 60,354 placed with LANES = 3 (3,689 hold buffers) | signoff `size`, `placement` | `release-1.0.1` (5d6d84b) |
+| Outline | fixed at RTL freeze: 192.456 x 128.520 um bounding box | 24,734.45 um2 | signoff `goals` | `release-1.0.1` (5d6d84b) |
+| Starting utilization | 54%, SRAMs and halos excluded | 54.6% at the floorplan; 59.3% after routing | floorplan check | `release-1.0.1` (5d6d84b) |
+| Scan | 8 chains, 0 to 6 core (balanced), 7 APB | 1,710 / 1,709 / 515 flops, ordered along the clock leaves; the shift check passes on the routed netlist | `make check-final` | `release-1.0.1` (5d6d84b) |
+| Routing | signals on M1 to M7, power on M8 and M9 | signals on M2 to M7, 0 router markers, 0 DRC beyond the stock markers, LVS clean | signoff `routing`, `drc`, `lvs` | `release-1.0.1` (5d6d84b) |
+| Static IR drop | 3% per rail at TT, 3 mW per SRAM | 1.59% (11.1 mV), the worse rail | signoff `ir` | `release-1.0.1` (5d6d84b) |
+| Clock slew | 60 ps at clock pins at TT | 26.6 ps at register clock pins (signoff), 39.7 ps worst leaf with the register file branches (flow report) | signoff `clocks` | `release-1.0.1` (5d6d84b) |
+| Power |  | 98.4 mW on the workload, 1.08 mW leakage at TT (estimate) | signoff `power` | `release-1.0.1` (5d6d84b) |
+| Vt mix | SLVT at most 28%, RVT at least 35% after recovery | before recovery 18.8% SLVT, 50.2% RVT; after 3.0% SLVT, 84.3% RVT, 12.7% LVT of 60,354 cells | `make check-final-vt`, recovery report | `release-1.0.1` (5d6d84b) |
+| TT leakage | as low as slack allows | standard cells 127.3 uW before recovery, 34.9 uW after (OpenSTA); block 1.159 mW before, 1.066 mW after, 1.031 mW of it the register files' abstract views | `make check-final-vt` | before `route-4` (f313d02), after `release-1.0.1` (5d6d84b) |
+| Bench on netlists | passes on the synthesized and final netlists | passes from three random starts and all ones | signoff `gatesim` | `release-1.0.1` (5d6d84b) |
+| Bench coverage | 90% of lines and branches | 100% lines, 99.4% branches | signoff `coverage` | `release-1.0.1` (5d6d84b) |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95% | signoff `mutants` | `release-1.0.1` (5d6d84b) |
+| Hand-off views | GDS, LEF, scan-inserted netlist, Liberty at SS and FF, SPEF, SDC | written from the recovered database; the views check compares all 782 arcs a corner of the 292 ports that have arcs with flat timing, within 1.4 ps | `make views`, `make check-views`, signoff `rebuilt` | `release-1.0.1` (5d6d84b); `rebuilt` in the release run |
 
 The block is flat, so flat timing across levels does not apply.
 
@@ -123,7 +148,7 @@ The test command, which CI runs:
 It runs the sign-off tool's lock, design, bench, coverage and mutant checks
 beside the flow: the four-state reset run, the flow through detailed placement
 and the scan stitch, `signoff run --early` on the stitched database, the
-floorplan check and the scan shift check. It takes about 30 minutes, most of
+floorplan check and the scan shift check. It takes about 26 minutes, most of
 it the flow through placement. Other targets:
 
 | Target | What it does |
