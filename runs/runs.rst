@@ -120,6 +120,17 @@ without the SRAMs.
      - 60,354
      - 9,456
      - ``recover_1.rst``
+   * - recover-trials
+     - fb3c831 and the two versions before it, on route-4's routed database
+     - Vt recovery stage alone, four runs: the first two reverted the 160 ps round whole (78.9% RVT), the third and fourth (one and two threads a session) kept it (84.3% RVT); figures of the stage's own sessions
+     - +25.8
+     - 0
+     - +6.5
+     - 
+     - 
+     - 60,354
+     - 9,456
+     - ``recover_correlation.rst``
    * - recover-2
      - 8800bbd, on a copy of route-4's build folder
      - Vt recovery timed one session a mode and corner, GDS, views, the whole sign-off: every item passes but ``rebuilt`` (views of release 1.0 still committed)

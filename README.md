@@ -101,7 +101,7 @@ only.
 | Throughput, sustained workload | at least 0.7 updated words per lane cycle | 0.923 | bench `+test=workload` | `release-1.0.1` (5d6d84b) |
 | Cells | about 50,000 placed; LANES 3 to 5 | 54,723 synthesized, 60,354 placed with LANES = 3 (3,689 hold buffers) | signoff `size`, `placement` | `release-1.0.1` (5d6d84b) |
 | Outline | fixed at RTL freeze: 192.456 x 128.520 um bounding box | 24,734.45 um2 | signoff `goals` | `release-1.0.1` (5d6d84b) |
-| Starting utilization | 54%, SRAMs and halos excluded | 54.6% at the floorplan; 59.3% after routing | floorplan check | `release-1.0.1` (5d6d84b) |
+| Starting utilization | 54%, SRAMs and halos excluded | 54.6% at the floorplan; 59.3% after routing | floorplan check | at the floorplan, CI at 99975c1; after routing, `release-1.0.1` (5d6d84b) |
 | Scan | 8 chains, 0 to 6 core (balanced), 7 APB | 1,710 / 1,709 / 515 flops, ordered along the clock leaves; the shift check passes on the routed netlist | `make check-final` | `release-1.0.1` (5d6d84b) |
 | Routing | signals on M1 to M7, power on M8 and M9 | signals on M2 to M7, 0 router markers, 0 DRC beyond the stock markers, LVS clean | signoff `routing`, `drc`, `lvs` | `release-1.0.1` (5d6d84b) |
 | Static IR drop | 3% per rail at TT, 3 mW per SRAM | 1.59% (11.1 mV), the worse rail | signoff `ir` | `release-1.0.1` (5d6d84b) |
