@@ -43,7 +43,21 @@ signoff: final views
 	status=0; \
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff-full || status=1; \
 	$(MAKE) --no-print-directory -k check-final || status=1; \
+	$(MAKE) --no-print-directory power-split || status=1; \
 	exit $$status
+
+# Workload power of a sign-off run by group and unit (runs/power_split.rst)
+POWER_SIGNOFF ?= build/signoff-full
+POWER_OUT := build/power_split
+
+.PHONY: power-split
+power-split:
+	mkdir -p $(POWER_OUT)
+	env POWER_ODB=$(POWER_SIGNOFF)/layout/final.odb POWER_SPEF=$(POWER_SIGNOFF)/parasitics/TT.spef \
+	  POWER_SIGNOFF=$(POWER_SIGNOFF) POWER_TABLE=$(POWER_OUT)/instances.tsv \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/power_split.tcl > $(POWER_OUT)/split.log 2>&1
+	set -o pipefail; python3 scripts/power_split.py $(POWER_OUT)/instances.tsv $(POWER_SIGNOFF) --json $(POWER_OUT)/split.json \
+	  | tee $(POWER_OUT)/split.txt
 
 clean:
 	rm -rf build/*

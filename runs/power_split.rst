@@ -1,0 +1,235 @@
+Workload power by group and unit
+================================
+
+The sign-off gives one power figure for the sustained workload and five
+sums (internal, switching, leakage, clock, sequential, combinational and
+macro power). To decide where to save power we split its own per-instance
+table by group and by unit. ``make power-split`` does this on a finished
+sign-off run, and ``make signoff`` runs it after the sign-off.
+
+Method
+------
+
+``scripts/power_split.tcl`` opens the run's final database and TT
+parasitics in OpenROAD with the typical Liberty of all three Vt flavours,
+the run's register file view, its port loads and its activity file, which
+holds the toggle rate and duty of every pin in the workload's gate-level
+simulation. These are the sign-off's own inputs to its power check, so each
+instance's power comes out equal to the sign-off's ``power/instances.tsv``,
+and ``scripts/power_split.py`` fails if a single instance or the total
+differs by more than 0.1%. The register files get the specification's
+3 mW each on top of their Liberty power, as the sign-off counts them.
+
+Each instance falls into one group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Group
+     - Instances
+   * - Clock buffers and inverters
+     - Buffers and inverters on a clock net, including the register file
+       branches and the tree builder's dummy loads
+   * - Clock gates
+     - ``ICGx1`` cells
+   * - Register clock pins
+     - The part of each flip-flop's internal power that is left with all
+       its other pins held still. The script sets the data, scan and output
+       pins of every register to zero activity and times the registers
+       again
+   * - Registers, the rest
+     - The rest of the flip-flops' power: data, scan and output toggles,
+       and the output nets
+   * - Hold buffers
+     - Buffers that hold repair inserted (``hold`` followed by a number)
+   * - Combinational logic
+     - Everything else except taps, fill and decap, which draw nothing in
+       the typical view
+   * - Register files
+     - The eight ``fakeregfile_128x64`` macros
+
+Cells inside a unit carry its instance name. Cells that the flow added at
+the top (clock, hold and repair buffers) take the unit of what they drive,
+followed through buffers; one that reaches several units is counted as
+shared.
+
+Release 1.0.1
+-------------
+
+Run ``release-1.0.1``, final database of commit 5d6d84b, 14,978 ns of the
+sustained workload at 1.125 GHz, TT. Power in mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Group
+     - Cells
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+   * - Clock buffers and inverters
+     - 2,165
+     - 4.311
+     - 4.170
+     - 0.011
+     - 8.493
+   * - Clock gates
+     - 97
+     - 0.086
+     - 0.026
+     - 0.000
+     - 0.112
+   * - Register clock pins
+     - (12,487)
+     - 7.334
+     -
+     -
+     - 7.334
+   * - Registers, the rest
+     - 12,487
+     - 3.194
+     - 0.749
+     - 0.011
+     - 3.955
+   * - Combinational logic
+     - 41,916
+     - 1.647
+     - 2.956
+     - 0.025
+     - 4.628
+   * - Hold buffers
+     - 3,689
+     - 0.216
+     - 0.093
+     - 0.000
+     - 0.309
+   * - **Standard cells**
+     -
+     -
+     -
+     -
+     - **24.830**
+   * - Register files, Liberty
+     - 8
+     - 48.497
+     - 0.064
+     - 1.031
+     - 49.592
+   * - Register files, 3 mW each
+     -
+     -
+     -
+     -
+     - 24.000
+   * - **Total (the sign-off's power_mw)**
+     -
+     -
+     -
+     -
+     - **98.422**
+
+The clock network (buffers, gates and register clock pins) takes
+15.94 mW, 64% of the standard cells' power. The 1,452 ``BUFx12`` cells of the
+tree draw 8.27 mW, and the 265 leaf buffers of the ungated tree alone
+3.42 mW, half of it the buffers' own internal power. 714 dummy loads that
+the tree builder added for balance draw 0.23 mW and load the tree further.
+
+By unit, in mW. The clock column holds the unit's clock buffers, clock
+gates and register clock pins, and is part of the standard cells' column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 14
+
+   * - Unit
+     - Cells
+     - Standard cells
+     - Clock
+     - Hold buffers
+   * - Banks (8)
+     - 16,182
+     - 8.732
+     - 5.431
+     - 0.158
+   * - Lanes (3)
+     - 15,629
+     - 4.578
+     - 2.162
+     - 0.034
+   * - Shared clock tree
+     - 1,372
+     - 2.630
+     - 2.588
+     - 0.003
+   * - Shot input
+     - 6,944
+     - 2.578
+     - 2.107
+     - 0.010
+   * - Crossbar
+     - 4,290
+     - 2.374
+     - 1.097
+     - 0.094
+   * - Registers
+     - 4,619
+     - 1.032
+     - 0.869
+     - 0.000
+   * - Eviction
+     - 4,125
+     - 1.028
+     - 0.496
+     - 0.008
+   * - Tile directory
+     - 3,410
+     - 0.661
+     - 0.473
+     - 0.000
+   * - Dispatch
+     - 1,501
+     - 0.500
+     - 0.376
+     - 0.002
+   * - Splitter
+     - 1,487
+     - 0.456
+     - 0.285
+     - 0.001
+   * - Arbiter
+     - 581
+     - 0.227
+     - 0.049
+     - 0.000
+   * - Ports and reset synchronizers
+     - 222
+     - 0.036
+     - 0.003
+     - 0.000
+
+Register clock pins by array show where the ungated registers sit. A
+flip-flop that is clocked every cycle draws about 1.11 uW at its clock pin,
+half of them less because a clock gate stops them. The two largest arrays
+that no gate stops are the shot input's 16-entry record queue (1,024 flops,
+1.14 mW), whose entries load one beat in sixteen, and the crossbar's X1
+operation registers (584 flops, 0.65 mW), which load zero on every cycle
+without a grant.
+
+The register files
+------------------
+
+The register file's Liberty view charges 1.345 pJ for every rise and every
+fall of ``rclk`` and of ``wclk``, whatever ``ren_in`` and ``wen_in`` are,
+and 0.013 pJ for a toggle of any other input. Both clock pins run on the
+free-running clock, 2.25 x 10^9 transitions a second, so each file draws
+6.05 mW of clock pin power and 0.13 mW of leakage, 98% of its Liberty power.
+The banks read and write only on cycles that carry an update or a clear:
+``ren_in`` follows ``x2_valid`` and ``wen_in`` follows ``wr_q_valid``, and on
+the workload they are high 39 to 42% of the time. Idle enables therefore
+save nothing in this view. Only a gated clock on the file's pins would,
+about 60% of 6.05 mW a file on this workload. That change moves the files'
+clock branches, which set their input hold (see the specification's clock
+section), and was not made in release 1.1.
