@@ -157,3 +157,59 @@ Second review
      - The pull starts only when every record ahead of the new stripe has been
        handed to the tile directory.
      - ``apb``
+
+Clock gates for power, release 1.1
+----------------------------------
+
+The workload power of release 1.0.1 (``runs/power_split.rst``) showed the shot
+input's record queue and the crossbar's X1 operation registers as the largest
+arrays that a clock gate did not stop. Release 1.1 gives each queue entry and
+each bank's X1 operation register an ICGx1 gate, whose enable is the core
+reset or a write to that entry (for X1, any grant to that bank). The change
+was reviewed by a reader who had no part in it, against the requirements and
+the changed plan. The reader compared every port, every valid X1 operation
+and every queue word read, cycle by cycle, between the old and the new RTL in
+all twelve bench runs, and found them equal. No fault was shown. The rows
+below are what the review raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - The X1 operation register now keeps its last value on a cycle without
+       a grant, and the bank copies its address into ``x2_addr`` on every
+       cycle. A bank that used the address without ``x2_valid`` would act on
+       a stale operation.
+     - no fault
+     - None needed. The register file reads only with ``x2_valid``, and the
+       forwarding selects, the write and the clear return are each qualified
+       by a valid bit further down. Only the idle register file's address
+       pins change.
+     - ``bypass``, ``random``, ``workload``; gate-level runs from random
+       starts and all ones
+   * - R3-2
+     - A queue entry's gate is its load enable. Stuck open, the entry takes
+       every beat, which the bench sees, so the gate is no mere power saver.
+     - no fault
+     - None needed. ``scan_en`` opens it only while shifting.
+     - ``workload``, ``core_reset``, ``backpressure``, ``bypass``, ``random``
+   * - R3-3
+     - The pin register now feeds 1,024 queue flops behind gated leaves,
+       whose clocks may arrive later than the pin register's, and the shot
+       input's hold at FF had little room in earlier runs.
+     - minor
+     - Hold repair covers it, and the tree stage reports hold by endpoint.
+     - FF hold in the sign-off run of release 1.1
+   * - R3-4
+     - The specification's counts of clock gates and of pins under the
+       ``scan_en`` case analysis, and its scan order and clock tree sections,
+       describe release 1.0.1.
+     - minor
+     - Counts and sections renewed from the release 1.1 run.
+     - Specification, clocking and floorplan sections

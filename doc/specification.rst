@@ -325,8 +325,9 @@ In ``scan_shift`` mode, ``test_mode`` and ``scan_en`` are 1, and ``clk`` and
 balanced, and chain 7 holds the APB domain's, so no chain crosses a clock.
 While ``test_mode`` is 1 the reset synchronizers pass their reset input
 straight through. Clock gates are ICGx1 cells with SE on ``scan_en``, on the
-lane pipelines, the bank data stages and the eviction FIFO data. Every gate's
-enable includes the core reset, and valid bits and pointers stay on the
+lane pipelines, the bank data stages, the eviction FIFO data, each entry of the
+record queue and each bank's X1 operation register in the crossbar. Every
+gate's enable includes the core reset, and valid bits and pointers stay on the
 free-running clock, so a synchronous reset always reaches them (DR-7).
 
 Timing exceptions
@@ -716,11 +717,18 @@ access, and crowding them slows detailed routing most.
 Clock tree
 ~~~~~~~~~~
 
-``clk`` and ``apb_pclk`` each get a tree of BUFx12 buffers from their pins on
-the south edge. Leaves hold at most 20 registers within 25 um, because leaf
-wires with the default 50 um put the shot input registers at the west edge
-well behind the mean arrival. The ICGx1 clock gates hang on the ``clk`` tree,
-and each gate drives a tree of its own.
+``clk`` and ``apb_pclk`` each get a tree from their pins on the south edge.
+Leaves hold at most 20 registers within 25 um, because leaf wires with the
+default 50 um put the shot input registers at the west edge well behind the
+mean arrival. Leaf buffers are BUFx4, and the root and the levels above the
+leaves are BUFx8. The tree builder adds no dummy loads. The ICGx1 clock gates
+hang on the ``clk`` tree, and each gate drives a tree of its own.
+
+The sizes come from the workload's power. Release 1.0.1 built the trees of
+BUFx12 alone, and its clock buffers drew 8.5 mW of the standard cells'
+24.8 mW, half of it their own internal power (``runs/power_split.rst``).
+Smaller buffers are slower, so the insertion delay grows, but the leaves stay
+well inside the 60 ps clock slew limit at TT.
 
 The tree builder would put the SRAMs on a tree of their own, far ahead of the
 registers that launch into them. Their clock pins are therefore taken off
@@ -855,16 +863,26 @@ chain of odd length ends on an inverter. Each ``scan_out`` is driven through
 an AND gate with ``test_mode``, which replaces the tie low of the RTL, and a
 BUFx4 beside the pin.
 
-Once the clock tree stands, the clock tree stage orders every chain again
-(``flow/scan_order.tcl``), keeping its flops. Shift hold from one flop to the
-next holds by itself when the first is clocked no earlier than the second, so
-a chain takes its leaves in bands of falling arrival at SS, 15 ps wide, and
-walks each band leaf by leaf and each leaf flop by flop, nearest first. A step
-to a later leaf inside a band costs at most about 15 ps at SS, which the
-flop's clock-to-output of about 56 ps covers. The chains grow about twice as
-long, and the hold buffers on scan inputs fall by four fifths
-(``release-1.0.1``). The final chain list is ``reports/4_1_scan_chains.txt``,
-which the shift check of the routed netlist reads.
+Once the clock tree stands, the clock tree stage stitches the core's chains
+again (``flow/scan_order.tcl``). A step of a chain from one flop to the next
+meets shift hold by itself when both hang on one leaf. A step from one leaf to
+another costs hold at FF: the second leaf's late arrival against the first
+one's early arrival, less the early and late difference of the tree that both
+share, which the timer removes again. The flop's clock-to-output of about
+28 ps at FF covers about 4 ps of such a cost, after the SI hold time, the
+8 ps of hold uncertainty and the repair margin.
+
+The stage therefore walks all the core's flops at once, leaf by leaf, and cuts
+the walk into chains 0 to 6 of balanced length. A leaf's flops follow one
+another, and a chain changes leaf about once in ten flops. The walk takes the
+leaves in bands of falling late arrival at FF, 10 ps wide, and in each band
+goes to the nearest leaf whose step costs at most 4 ps, or else to the
+cheapest. Chain 7 keeps its flops and is walked alone in the same way. The
+chains are 5 to 9 mm long, against 4 to 6 mm when each chain kept the flops
+of its strip, and the hold buffers on scan inputs fall from 1,388 in release
+1.0.1 to 89 in release 1.1 (run ``power-2``). The final chain list is
+``reports/4_1_scan_chains.txt``, which the shift check of the routed netlist
+reads.
 
 Vt recovery
 ~~~~~~~~~~~

@@ -8,6 +8,8 @@ load_stage $::env(CTS_INPUT).odb
 
 set block [ord::get_db_block]
 set clock_buffer BUFx12_ASAP7_75t_L
+set tree_buffer BUFx8_ASAP7_75t_L
+set leaf_buffer BUFx4_ASAP7_75t_L
 set sram_lead 25.0
 set hold_margin 5.0
 
@@ -36,9 +38,12 @@ foreach inst [$block getInsts] {
 # Tree
 repair_clock_inverters
 # Leaves of at most 20 registers within 25 um: with the default 50 um, leaf wires at the west edge
-# put the shot input registers 35 ps behind the mean arrival.
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 25 -repair_clock_nets -apply_ndr none
+# put the shot input registers 35 ps behind the mean arrival. Leaf buffers are BUFx4 and the rest
+# BUFx8, since BUFx12 everywhere spent 8.5 mW of the workload's 24.8 mW in clock buffers. The tree
+# builder's dummy loads only balanced it with wasted capacitance.
+clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $leaf_buffer $tree_buffer] \
+  -tree_buf $tree_buffer -sink_clustering_buffer $leaf_buffer -sink_clustering_enable \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 25 -dont_use_dummy_load -repair_clock_nets -apply_ndr none
 
 # Leaf buffers beside their registers
 # A branch point of the tree can fall on a register file, and legalization then pushes the leaf
@@ -257,7 +262,11 @@ report_stage 4_0_tree_before_repair
 # hundreds of buffers on the banks' zero-logic pipeline stages.
 repair_timing -setup -verbose
 set cells_before_hold [llength [$block getInsts]]
+# The platform bars the HB delay cells with the other fractional-drive cells. Each gives a hold path
+# about twice a BUFx2's delay, so hold repair alone may take them.
+unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $hold_margin -verbose
+set_dont_use [get_lib_cells HB*]
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
 detailed_placement
 check_placement -verbose

@@ -85,7 +85,8 @@ $(FLOW_STAMPS)/3_1_global_place.sha: $(FLOW_OUT)/2_5_scan_swap.odb $(FLOW_COMMON
 $(FLOW_STAMPS)/3_2_detail_place.sha: $(FLOW_OUT)/3_1_global_place.odb $(FLOW_COMMON) flow/detail_place.tcl
 $(FLOW_STAMPS)/4_1_cts.sha: $(FLOW_OUT)/$(CTS_INPUT).odb $(FLOW_COMMON) flow/cts.tcl flow/clock_report.tcl \
   flow/scan_order.tcl flow/scan_common.tcl
-$(FLOW_STAMPS)/5_1_global_route.sha: $(CTS_ODB) $(FLOW_COMMON) flow/global_route.tcl flow/clock_report.tcl
+$(FLOW_STAMPS)/5_1_global_route.sha: $(CTS_ODB) $(FLOW_COMMON) flow/global_route.tcl flow/clock_report.tcl \
+  flow/scan_order.tcl flow/scan_common.tcl
 $(FLOW_STAMPS)/5_2_detail_route.sha: $(FLOW_OUT)/5_1_global_route.odb $(FLOW_COMMON) flow/detail_route.tcl
 $(FLOW_STAMPS)/5_3_vt_recover.sha: $(ROUTED_ODB) $(FLOW_COMMON) constraints/scan_shift.sdc flow/vt_recover.tcl \
   flow/recover_timing.tcl

@@ -2,13 +2,11 @@
 
 source flow/common.tcl
 source flow/clock_report.tcl
+source flow/scan_order.tcl
 set ::clock_tree_built 1
 load_stage 4_1_cts.odb
 
 set block [ord::get_db_block]
-# Hold margin for the step from routed estimates to extracted parasitics
-# Route-3 repaired with 10 ps here and kept only 0.2 ps at FF on a shot input register after extraction.
-set hold_margin 15.0
 set congestion $flow_out/reports/5_1_congestion.rpt
 
 # Layer capacity
@@ -33,9 +31,52 @@ global_route -end_incremental -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -verbose
+
+# Hold margins by capturing register
+# Extracted parasitics give less hold slack at FF than this stage's estimate, since the data paths
+# lose more wire delay than the clock. On release 1.0.1 the loss near the margin reached 11.6 ps in
+# the lanes, 10.6 ps at the register files, 9.5 ps in eviction, 8.3 ps in the banks and the register
+# slave, 12.6 ps on a scan step between units, and 4.8 ps elsewhere (runs/closure_hold_margin.rst).
+# The repair takes one margin, so a group's extra margin is added to its clock pins' hold uncertainty
+# for the repair alone.
+set hold_margin 7.0
+set hold_uncertainty 8.0
+set raised_pins {}
+proc raise_hold_margin {clock_pins margin} {
+  global hold_margin hold_uncertainty raised_pins
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $margin - $hold_margin}] $clock_pins
+  lappend raised_pins {*}$clock_pins
+}
+raise_hold_margin [get_pins -filter is_register_clock g_lane*/*] 14.0
+raise_hold_margin [get_pins -filter is_register_clock u_evict/*/*] 12.0
+raise_hold_margin [get_pins -filter is_register_clock g_bank*/*] 11.0
+raise_hold_margin [get_pins -filter is_register_clock u_regs/*/*] 11.0
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter is_register_clock]
+raise_hold_margin $sram_clock_pins 13.0
+
+# A scan step from one unit into another crosses distant leaves.
+set unit_steps {}
+dict for {index chain} [read_chains $flow_out/reports/4_1_scan_chains.txt] {
+  set previous ""
+  foreach inst [dict get $chain insts] {
+    set unit [lindex [split [string map {\\ {}} [$inst getName]] /] 0]
+    if {$previous ne "" && $unit ne $previous} {
+      lappend unit_steps [get_pins "[string map {\\ {}} [$inst getName]]/CLK"]
+    }
+    set previous $unit
+  }
+}
+raise_hold_margin $unit_steps 15.0
+puts "scan steps between units: [llength $unit_steps]"
+
 set cells_before_hold [llength [$block getInsts]]
+# The platform bars the HB delay cells with the other fractional-drive cells. Each gives a hold path
+# about twice a BUFx2's delay, so hold repair alone may take them.
+unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $hold_margin -verbose
+set_dont_use [get_lib_cells HB*]
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
+unset_clock_uncertainty -hold $raised_pins
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion

@@ -1,14 +1,18 @@
 # Scan chains ordered along the built clock tree
-# A chain keeps the flops that the scan stitch gave it, so chains 0 to 6 stay balanced and chain 7
-# stays on apb_pclk. Shift hold from one flop to the next is met when the first is clocked no earlier
-# than the second. So the chain takes the leaves in bands of falling slow-corner arrival, band_step
-# wide, and walks each band leaf by leaf and each leaf flop by flop, nearest first. A step to a later
-# leaf inside a band costs at most band_step, which the flop's clock-to-output of about 56 ps at the
-# slow corner covers with room for the hold uncertainty.
+# The core's flops are walked once over all their leaves and the walk is cut into chains 0 to 6 of
+# balanced length, so a leaf's flops follow one another and a chain changes leaf only about once in
+# ten flops. Chain 7 stays on apb_pclk and is walked alone. Each change of leaf costs hold at the fast
+# corner: the second leaf's late arrival against the first one's early arrival, less the early and
+# late difference of the tree that both share. The walk takes the leaves in bands of falling late
+# arrival, band_step wide, and in each band goes to the nearest leaf whose step costs at most
+# step_budget, or else to the cheapest. The flop's clock-to-output at FF, about 28 ps, covers the
+# budget with the hold time, the hold uncertainty and the repair margin.
 
 source flow/scan_common.tcl
 
-set band_step 15.0
+set band_step 10.0
+set step_budget 4.0
+set tree_above [dict create]
 set site_width [ord::microns_to_dbu 0.054]
 
 # Chains as stitched
@@ -51,7 +55,7 @@ proc manhattan {a b} {
 
 # Units of a chain
 # A synchronizer's first stage keeps its second stage right behind it, so no chain ends on it. A unit
-# is {leaf arrival location instances}.
+# is {leaf late location instances early}, with the fast corner's late and early clock arrivals.
 proc chain_units {insts} {
   set units {}
   for {set position 0} {$position < [llength $insts]} {incr position} {
@@ -63,9 +67,57 @@ proc chain_units {insts} {
     }
     set clock_net [[$inst findITerm CLK] getNet]
     set pin [[$inst findITerm CLK] getName]
-    lappend units [list [$clock_net getName] [late_arrival $pin] [center $inst] $members]
+    lappend units [list [$clock_net getName] [clock_arrival $pin fast max] [center $inst] $members \
+      [clock_arrival $pin fast min]]
   }
   return $units
+}
+
+# Clock tree above a leaf
+# The output pins that drive the leaf net and each net above it, up to the clock port, with their fast
+# early and late arrivals.
+proc leaf_ancestors {leaf} {
+  global tree_above
+  if {[dict exists $tree_above $leaf]} {
+    return [dict get $tree_above $leaf]
+  }
+  set ancestors {}
+  set net [[ord::get_db_block] findNet $leaf]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set name [$driver getName]
+    set early [clock_arrival $name fast min]
+    set late [clock_arrival $name fast max]
+    if {$early ne "" && $late ne ""} {
+      lappend ancestors [list $name $early $late]
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  dict set tree_above $leaf $ancestors
+  return $ancestors
+}
+
+# Hold cost of a step from one leaf to another at the fast corner
+# The second leaf's late arrival against the first one's early arrival. The part of the tree that both
+# share is timed once, so its early and late difference comes back.
+proc step_cost {from to} {
+  global leaf_early leaf_late
+  set names [dict create]
+  foreach ancestor [leaf_ancestors $from] {
+    dict set names [lindex $ancestor 0] 1
+  }
+  set shared 0.0
+  foreach ancestor [leaf_ancestors $to] {
+    if {[dict exists $names [lindex $ancestor 0]]} {
+      set shared [expr {[lindex $ancestor 2] - [lindex $ancestor 1]}]
+      break
+    }
+  }
+  return [expr {[dict get $leaf_late $to] - [dict get $leaf_early $from] - $shared}]
 }
 
 # Walk from a point over units, nearest first
@@ -91,43 +143,52 @@ proc nearest_walk {units start} {
 }
 
 # Order of one chain
+# Bands of falling late arrival, band_step wide. Inside a band the next leaf is the nearest whose step
+# costs at most step_budget, or else the cheapest.
 proc leaf_order {units start} {
-  global band_step
+  global band_step step_budget leaf_early leaf_late
   set leaves [dict create]
   foreach unit $units {
     dict lappend leaves [lindex $unit 0] $unit
   }
-  set arrivals [dict create]
+  set leaf_early [dict create]
+  set leaf_late [dict create]
   dict for {leaf members} $leaves {
-    set total 0.0
+    set late 0.0
+    set early 0.0
     foreach unit $members {
-      set total [expr {$total + [lindex $unit 1]}]
+      set late [expr {$late + [lindex $unit 1]}]
+      set early [expr {$early + [lindex $unit 4]}]
     }
-    dict set arrivals $leaf [expr {$total / [llength $members]}]
+    dict set leaf_late $leaf [expr {$late / [llength $members]}]
+    dict set leaf_early $leaf [expr {$early / [llength $members]}]
   }
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set latest [tcl::mathfunc::max {*}[dict values $leaf_late]]
   set bands [dict create]
-  dict for {leaf arrival} $arrivals {
+  dict for {leaf arrival} $leaf_late {
     dict lappend bands [expr {int(($latest - $arrival) / $band_step)}] $leaf
   }
 
   set order {}
   set here $start
+  set current ""
   foreach band [lsort -integer [dict keys $bands]] {
     set pending [dict get $bands $band]
     while {[llength $pending]} {
-      set best 0
-      set best_distance ""
+      set ranked {}
       for {set index 0} {$index < [llength $pending]} {incr index} {
-        foreach unit [dict get $leaves [lindex $pending $index]] {
-          set length [manhattan $here [lindex $unit 2]]
-          if {$best_distance eq "" || $length < $best_distance} {
-            set best $index
-            set best_distance $length
-          }
+        set leaf [lindex $pending $index]
+        set cost [expr {$current eq "" ? 0.0 : [step_cost $current $leaf]}]
+        set distance [tcl::mathfunc::min {*}[lmap unit [dict get $leaves $leaf] {manhattan $here [lindex $unit 2]}]]
+        if {$cost <= $step_budget} {
+          lappend ranked [list 0 $distance $index]
+        } else {
+          lappend ranked [list 1 $cost $index]
         }
       }
-      set walk [nearest_walk [dict get $leaves [lindex $pending $best]] $here]
+      set best [lindex [lsort -index 0 -integer [lsort -real -index 1 $ranked]] 0 2]
+      set current [lindex $pending $best]
+      set walk [nearest_walk [dict get $leaves $current] $here]
       lappend order {*}$walk
       set here [lindex $walk end 2]
       set pending [lreplace $pending $best $best]
@@ -136,18 +197,31 @@ proc leaf_order {units start} {
   return [list $order [dict size $leaves] [dict size $bands]]
 }
 
-# Steps whose second flop is clocked later than the first, at the slow corner
-proc late_steps {order} {
+# Steps between leaves whose hold cost passes the budget
+proc costly_steps {order} {
+  global step_budget
   set worst 0.0
   set count 0
   for {set index 1} {$index < [llength $order]} {incr index} {
-    set rise [expr {[lindex $order $index 1] - [lindex $order [expr {$index - 1}] 1]}]
-    if {$rise > 0.0} {
-      incr count
-      set worst [expr {max($worst, $rise)}]
+    set from [lindex $order [expr {$index - 1}] 0]
+    set to [lindex $order $index 0]
+    if {$from eq $to} {
+      continue
     }
+    set cost [step_cost $from $to]
+    if {$cost > $step_budget} {
+      incr count
+    }
+    set worst [expr {max($worst, $cost)}]
   }
   return [list $count $worst]
+}
+
+# Scan input pin of a chain
+proc scan_input_location {index} {
+  set port [[ord::get_db_block] findBTerm "scan_in\[$index\]"]
+  set pin [[lindex [$port getBPins] 0] getBBox]
+  return [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [$pin yMax]]
 }
 
 # Restitch
@@ -185,13 +259,57 @@ proc restitch_chains {chain_file report_file} {
     }
   }
 
+  # The arrivals below come from path iterators, which see only what a full search has found, and
+  # the scan inputs were just taken off their nets.
+  sta::with_output_to_variable search {
+    report_worst_slack -max
+    report_worst_slack -min
+  }
+
+  # Orders
+  # The core chains share one walk over all their leaves, cut into pieces of balanced length, so a
+  # leaf is split between chains at most at a cut. The APB chain is walked alone.
+  set orders [dict create]
+  set core_units {}
+  set core_chains {}
+  dict for {index chain} $chains {
+    if {[dict get $chain clock] eq "clk"} {
+      lappend core_chains $index
+      lappend core_units {*}[chain_units [dict get $chain insts]]
+    } else {
+      dict set orders $index [leaf_order [chain_units [dict get $chain insts]] [scan_input_location $index]]
+      dict set orders $index [concat [dict get $orders $index] [costly_steps [lindex [dict get $orders $index] 0]]]
+    }
+  }
+  lassign [leaf_order $core_units [scan_input_location [lindex $core_chains 0]]] core_order leaves bands
+  set remaining 0
+  foreach unit $core_order {
+    incr remaining [llength [lindex $unit 3]]
+  }
+  set left [llength $core_chains]
+  foreach index $core_chains {
+    set target [expr {($remaining + $left - 1) / $left}]
+    set piece {}
+    set flops 0
+    while {[llength $core_order] && $flops + [llength [lindex $core_order 0 3]] <= $target} {
+      lappend piece [lindex $core_order 0]
+      incr flops [llength [lindex $core_order 0 3]]
+      set core_order [lrange $core_order 1 end]
+    }
+    set piece_leaves [llength [lsort -unique [lmap unit $piece {lindex $unit 0}]]]
+    dict set orders $index [list $piece $piece_leaves $bands {*}[costly_steps $piece]]
+    incr remaining -$flops
+    incr left -1
+  }
+  if {[llength $core_order]} {
+    error "scan_order: [llength $core_order] units left after the core chains"
+  }
+
   set report [open $report_file w]
   dict for {index chain} $chains {
     set port [$block findBTerm "scan_in\[$index\]"]
-    set pin [[lindex [$port getBPins] 0] getBBox]
-    set start [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [$pin yMax]]
-    lassign [leaf_order [chain_units [dict get $chain insts]] $start] order leaves bands
-    lassign [late_steps $order] late worst
+    set start [scan_input_location $index]
+    lassign [dict get $orders $index] order leaves bands late worst
 
     set net [$port getNet]
     set wire 0
@@ -220,7 +338,7 @@ proc restitch_chains {chain_file report_file} {
       puts $report "$index $position [string map {\\ {}} [$inst getName]]"
       incr position
     }
-    puts [format "scan_order: chain %d, %d flops on %d leaves in %d bands, %.1f um from the scan input, %d steps to a later leaf, %.1f ps at most" \
+    puts [format "scan_order: chain %d, %d flops on %d leaves in %d bands, %.1f um from the scan input, %d steps over the budget, worst step %.1f ps" \
       $index [llength $insts] $leaves $bands [ord::dbu_to_microns $wire] $late $worst]
   }
   close $report

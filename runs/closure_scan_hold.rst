@@ -70,3 +70,56 @@ late arrivals with the derate applied, would remove most of these, at the cost
 of longer chains. Functional buffers rose from 819 to 2,170 with the wider
 margin, which the shot input registers needed (``route-3`` kept 0.2 ps at FF
 after extraction).
+
+Release 1.1
+-----------
+
+The bands above held the slow corner's late arrival, but shift hold fails at
+FF, where a step from one leaf to another costs the second leaf's late
+arrival against the first one's early arrival. The 5% derate on the part of
+the tree that the two leaves do not share adds several picoseconds to every
+change of leaf, and each chain changed leaf 114 to 263 times, 1,489 times
+in all. Three attempts, each judged at the tree stage and the first two on
+the placement of ``release-1.0.1``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 14 13 13
+
+   * - Run
+     - Order
+     - Leaf changes
+     - Scan input hold buffers, tree stage
+     - After global route
+   * - ``route-4``
+     - Each chain keeps its flops, bands of 15 ps at SS
+     - 1,489
+     - 465
+     - 1,388
+   * - ``power-cts-1``
+     - Each chain keeps its flops, bands of 6 ps of the fast corner's late
+       arrival
+     - 1,489
+     - 445
+     -
+   * - ``power-cts-3``
+     - One walk over all the core's flops, cut into seven chains; in each
+       10 ps band of late arrival at FF the nearest leaf whose step costs at
+       most 4 ps, with the shared tree's early and late difference taken
+       back, else the cheapest
+     - 1,137
+     - 16
+     - 87
+   * - ``power-1``
+     - As ``power-cts-3``, with the release 1.1 RTL
+     - 1,248
+     - 21
+     - 104
+
+The cost of a step is computed from the fast corner's early and late
+arrivals at the leaf and at every buffer above it, so the pessimism that the
+timer removes on the shared part is left out, as the timer leaves it out.
+The chains grow to 5.7 to 8.8 mm (``power-1``) from 3.7 to 5.7 mm, and the
+longer scan wires toggle with the flops' outputs in functional use, which
+the workload's power counts under the registers (about 0.05 mW at the tree
+stage).
