@@ -1,4 +1,4 @@
-# Floorplan: the L outline sized from the synthesized area, rows, tracks and the notch keep-outs
+# Floorplan: the frozen L outline, rows, tracks and the notch keep-outs
 
 source flow/common.tcl
 
@@ -36,23 +36,22 @@ set free_area [expr {$cell_area / $target_utilization}]
 puts [format "cells %.1f um2, %d register files with halos %.1f um2" $cell_area $sram_count $keepout]
 
 # Outline
-# The L's rows (the core box less the notch) must hold the cells at the target
-# utilization plus the register files and their halos. We search the width in steps of two sites.
-set width 50.0
-while {1} {
-  set die_width [snap $width 0.108]
-  set die_height [snap [expr {$die_width * 2.0 / 3.0}] 0.54]
-  set notch_width [expr {$die_width - [snap [expr {$die_width * 2.0 / 3.0}] 0.054]}]
-  set notch_height [expr {$die_height - [snap [expr {$die_height / 2.0}] 0.27]}]
-  set rows_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin) \
-    - $notch_width * $notch_height}]
-  if {$rows_area >= $free_area + $keepout} {
-    break
-  }
-  set width [expr {$width + 0.108}]
+# Until RTL freeze the width was searched in steps of two sites for the smallest L whose rows hold the
+# cells at the target utilization plus the register files and their halos. Since RTL freeze the
+# outline is fixed, and a netlist that no longer fits stops here, because the outline never grows.
+set die_width 192.456
+set die_height 128.520
+set notch_width [expr {$die_width - [snap [expr {$die_width * 2.0 / 3.0}] 0.054]}]
+set notch_height [expr {$die_height - [snap [expr {$die_height / 2.0}] 0.27]}]
+set rows_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin) \
+  - $notch_width * $notch_height}]
+if {$rows_area < $free_area + $keepout} {
+  error [format "the frozen L's rows hold %.1f um2, less than the %.1f um2 that the netlist needs" \
+    $rows_area [expr {$free_area + $keepout}]]
 }
-puts [format "die %.3f x %.3f um, notch %.3f x %.3f um, L rows %.1f um2" \
-  $die_width $die_height $notch_width $notch_height $rows_area]
+puts [format "die %.3f x %.3f um, notch %.3f x %.3f um, L rows %.1f um2, utilization %.1f%%" \
+  $die_width $die_height $notch_width $notch_height $rows_area \
+  [expr {100.0 * $cell_area / ($rows_area - $keepout)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
