@@ -75,6 +75,9 @@ Power in mW at TT, latency at SS from the flow's clock report.
      - 781
      - 8,909.1
 
+``power-1`` ran before the floorplan kept the frozen outline, on a die of
+190.836 x 127.440 um that the smaller netlist had shrunk.
+
 ``power-cts-1`` still built the 600 leaves of the gated trees and their roots
 with BUFx12, which the root buffer and the buffer list still offered, so
 ``power-cts-2`` leaves BUFx12 out of both. The gated trees' leaves are then

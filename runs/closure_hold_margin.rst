@@ -191,6 +191,11 @@ chain order (``runs/closure_scan_hold.rst``).
      - 875
      - 8,941.8
 
+``power-1``, ``power-1b`` and ``power-2`` ran before the floorplan kept the
+frozen outline, on a die of 190.836 x 127.440 um that the smaller netlist
+had shrunk. Their counts are comparisons between settings, and the release
+run's counts stand in the README.
+
 Left to global route alone, the repair stopped with 25.4 ps of hold TNS at
 FF unrepaired (``RSZ-0064``, worst -14.6 ps on a lane register's scan input)
 and more buffers than with both stages, so the tree stage keeps its repair.

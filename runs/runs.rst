@@ -153,3 +153,69 @@ without the SRAMs.
      - 60,354
      - 9,456
      - ``release_1_0_1.rst``
+   * - power-cts-1
+     - e84f4a4 with BUFx4 leaves, BUFx8 levels and no dummy loads, scan bands of the fast corner; placement of release-1.0.1
+     - clock tree stage
+     - +0.5
+     - 0
+     - +5.0
+     - 
+     - 
+     - 57,102
+     - 9,150
+     - ``closure_clock_power.rst``
+   * - power-cts-2
+     - as power-cts-1 with BUFx8 root and no BUFx12 in the buffer list
+     - clock tree stage
+     - +0.1
+     - 0
+     - +5.0
+     - 
+     - 
+     - 57,077
+     - 9,099
+     - ``closure_clock_power.rst``
+   * - power-cts-3
+     - as power-cts-2 with the core chains cut from one walk and the hold margins by group
+     - global route
+     - -0.1
+     - -0.1
+     - +7.1
+     - 
+     - 
+     - 57,199
+     - 9,110
+     - ``closure_scan_hold.rst``, ``closure_hold_margin.rst``
+   * - power-1
+     - 430081d without the HB cells, from synthesis of the release 1.1 RTL; die shrunk to 190.836 x 127.440 um
+     - global route; detailed routing stopped in its first pass when power-2 replaced it
+     - +1.0
+     - 0
+     - +7.0
+     - 
+     - 
+     - 55,449
+     - 8,950
+     - ``closure_clock_power.rst``, ``closure_hold_margin.rst``
+   * - power-1b
+     - as power-1 with no hold repair in the clock tree stage
+     - global route, 25.4 ps of hold TNS at FF left unrepaired
+     - +0.1
+     - 0
+     - -14.6
+     - 
+     - 
+     - 55,512
+     - 8,954
+     - ``closure_hold_margin.rst``
+   * - power-2
+     - 430081d; die shrunk to 190.836 x 127.440 um, which CI's floorplan check then failed
+     - detailed routing, stopped there
+     - -0.5 (global route)
+     - -0.6 (global route)
+     - +7.1 (global route)
+     - 
+     - 
+     - 54,990
+     - 8,942
+     - ``closure_hold_margin.rst``
