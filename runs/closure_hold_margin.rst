@@ -30,7 +30,7 @@ no SE pin is an endpoint):
    * - Sign-off alone
      - ``5_2_detail_route.odb``, the sign-off's FF SPEF
      - FF Liberty alone with the sign-off's flop library copies, the
-       sign-off's SDC helper and ``constraints/func.sdc``
+       sign-off's ``sdc.tcl`` and ``constraints/func.sdc``
 
 The third session gave the sign-off's own hold slack on every endpoint to
 0.0005 ps (its ``timing/func/FF`` table of the run on ``route-4``, whose

@@ -218,6 +218,162 @@ that no gate stops are the shot input's 16-entry record queue (1,024 flops,
 operation registers (584 flops, 0.65 mW), which load zero on every cycle
 without a grant.
 
+Release 1.1 candidate
+---------------------
+
+Run ``power-3``, final database of commit 134564c, the same workload and
+method. Power in mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Group
+     - Cells
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+   * - Clock buffers and inverters
+     - 1,588
+     - 2.219
+     - 3.113
+     - 0.005
+     - 5.337
+   * - Clock gates
+     - 121
+     - 0.100
+     - 0.021
+     - 0.000
+     - 0.121
+   * - Register clock pins
+     - (12,487)
+     - 5.823
+     -
+     -
+     - 5.823
+   * - Registers, the rest
+     - 12,487
+     - 2.916
+     - 0.797
+     - 0.010
+     - 3.723
+   * - Combinational logic
+     - 39,885
+     - 1.783
+     - 3.177
+     - 0.026
+     - 4.986
+   * - Hold buffers
+     - 897
+     - 0.028
+     - 0.025
+     - 0.000
+     - 0.053
+   * - **Standard cells**
+     -
+     -
+     -
+     -
+     - **20.042**
+   * - Register files, Liberty
+     - 8
+     - 48.497
+     - 0.054
+     - 1.031
+     - 49.582
+   * - Register files, 3 mW each
+     -
+     -
+     -
+     -
+     - 24.000
+   * - **Total (the sign-off's power_mw)**
+     -
+     -
+     -
+     -
+     - **93.624**
+
+By unit, in mW, as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 14
+
+   * - Unit
+     - Cells
+     - Standard cells
+     - Clock
+     - Hold buffers
+   * - Banks (8)
+     - 15,067
+     - 8.130
+     - 4.564
+     - 0.029
+   * - Lanes (3)
+     - 15,247
+     - 4.200
+     - 1.819
+     - 0.009
+   * - Shared clock tree
+     - 584
+     - 1.280
+     - 1.243
+     - 0.000
+   * - Shot input
+     - 4,772
+     - 0.637
+     - 0.372
+     - 0.004
+   * - Crossbar
+     - 3,616
+     - 1.897
+     - 0.789
+     - 0.010
+   * - Registers
+     - 4,579
+     - 0.947
+     - 0.784
+     - 0.000
+   * - Eviction
+     - 3,854
+     - 0.979
+     - 0.452
+     - 0.000
+   * - Tile directory
+     - 3,550
+     - 0.799
+     - 0.590
+     - 0.000
+   * - Dispatch
+     - 1,437
+     - 0.484
+     - 0.365
+     - 0.000
+   * - Splitter
+     - 1,467
+     - 0.420
+     - 0.251
+     - 0.000
+   * - Arbiter
+     - 588
+     - 0.232
+     - 0.049
+     - 0.000
+   * - Ports and reset synchronizers
+     - 225
+     - 0.037
+     - 0.003
+     - 0.000
+
+The standard cells draw 19.3% less than in release 1.0.1, the clock network
+29.2% less. The shot input falls from 2.58 to 0.64 mW and the crossbar from
+2.37 to 1.90 mW with their new clock gates. The clock buffers fall from 8.49
+to 5.34 mW with smaller buffers and 577 fewer cells, 714 dummy loads among
+them, and the hold buffers from 0.31 to 0.05 mW. Combinational logic grows
+by 0.36 mW; we have not traced which cells take it.
+
 The register files
 ------------------
 

@@ -219,3 +219,14 @@ without the SRAMs.
      - 54,990
      - 8,942
      - ``closure_hold_margin.rst``
+   * - power-3
+     - 134564c, clean clone, empty build folder
+     - Synthesis to GDS, Vt recovery, views, the whole sign-off: 28 checks pass, ``rebuilt`` and ``record`` fail as expected before a release run; every own check passes
+     - +27.8
+     - 0
+     - +8.4
+     - 0
+     - 0 router markers, 0 DRC beyond stock
+     - 54,978
+     - 8,942
+     - ``power_3.rst``

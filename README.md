@@ -18,13 +18,48 @@ the arbiter and crossbar at the elbow, the banks around their register files
 in the upper leg and under the notch, and eviction along the notch's inner
 edge, where the tile output pins are.
 
-**Status: release 1.0.1, signed off.** One `make signoff JOBS=8
+**Status: release 1.1 candidate; not yet signed off.** Main carries the power
+and area changes of release 1.1:
+clock gates on the shot queue entries and the crossbar's X1 operation
+registers, clock trees of BUFx4 leaves and BUFx8 above them without dummy
+loads, core scan chains cut from one walk over the clock leaves, hold margins
+measured by capturing group with HB delay cells, and a floorplan held to the
+frozen outline. Run `power-3`, one `make signoff JOBS=8` from a clean clone of
+commit 134564c into an empty build folder (2 h 16 min), passes 28 sign-off
+checks and every own check. It fails `rebuilt` and `record`, as any run must
+before the release run: its views are now committed, and the release run
+renews `runs/signoff.csv`. The release run and `signoff run --release` have
+not been run for release 1.1 (`runs/power_3.rst`). The last signed-off
+release is 1.0.1, commit 5d6d84b, described below.
+
+| Figure | Release 1.0.1 (`release-1.0.1`) | Release 1.1 candidate (`power-3`) |
+|---|---|---|
+| Standard-cell power on the workload | 24.83 mW | 20.04 mW (-19.3%) |
+| of it the clock network | 15.94 mW | 11.28 mW |
+| Sign-off power, register files at Liberty plus 3 mW | 98.42 mW | 93.62 mW |
+| Hold buffers, on scan inputs | 3,689, 1,388 | 897, 78 |
+| Cell area | 9,456.0 um2 | 8,942.0 um2 (-5.4%) |
+| func setup at SS, hold at FF | +25.8 ps, +6.5 ps | +27.8 ps, +8.4 ps |
+| Mean insertion delay of `clk` at SS, spread | 276.5 ps, 166.9 ps | 320.8 ps, 198.6 ps |
+| Vt mix SLVT, LVT, RVT | 3.0%, 12.7%, 84.3% | 2.8%, 13.3%, 83.9% |
+| Standard-cell TT leakage | 34.9 uW | 29.4 uW |
+| Throughput, sustained workload | 0.923 | 0.923 |
+
+Power is split by group and unit with `make power-split` on each run's
+sign-off folder (`runs/power_split.rst`), which also shows where the register
+files' power comes from. The trials that led to these changes are in
+`runs/closure_clock_power.rst`, `runs/closure_scan_hold.rst` and
+`runs/closure_hold_margin.rst`.
+
+### Release 1.0.1
+
+**Release 1.0.1, signed off.** One `make signoff JOBS=8
 SIGNOFF_FLAGS=--record` from a clean clone of commit 5d6d84b into an empty
 build folder (run `release-1.0.1`, 2 h 33 min) gives SIGNOFF PASS in both
 modes with 29 checks passed, `lock` and `rebuilt` among them, and every own
 check of the final database passes: the shift check through all eight chains,
 the four-state run after reset, the floorplan check, the Vt mix with TT
-leakage, and the views check. `signoff/pending` is empty. The run renewed
+leakage, and the views check. The run renewed
 `runs/signoff.csv`; with it committed (97aee51), `signoff run --release` on
 the same build gives SIGNOFF PASS with 30 checks passed, `lock`, `rebuilt` and
 `record` among them (`runs/release_1_0_1.rst`). Frozen,
@@ -53,25 +88,42 @@ at TT 34.9 uW against 32.8 uW (127.3 uW before recovery).
 
 Open and unchecked:
 
-- Hold repair still puts 1,388 buffers on scan inputs, a fifth of the earlier
-  6,644 but more than the few hundred aimed at (`runs/closure_scan_hold.rst`).
+- Release 1.1 needs its release run: one uninterrupted `make signoff` from a
+  clean clone at the release commit with `--record`, then `signoff run
+  --release`. The integration notes and the specification still quote
+  release 1.0.1's figures where they name that run.
+- The clock and reset pins of release 1.1 sit 1.536 um west of release
+  1.0.1's, because they follow the middle of the lanes' region, whose edge
+  follows the front end's synthesized area. The outline and all other pins
+  are unchanged.
+- The smaller clock buffers lengthen the tree: mean insertion delay at SS
+  rose by 44 ps and the spread by 32 ps. A shorter tree was not tried.
+- The register files' Liberty power is all clock-pin power (6.05 mW a file
+  on every cycle), so gating their clocks on idle cycles would save about
+  60% of it on the workload. That moves their early clock branches, which
+  set their input hold, and was left for a later release.
+- Combinational logic draws 0.36 mW more in `power-3` than in release 1.0.1,
+  and which cells take it was not traced.
+- Clock gates were not moved next to their registers, and no cell was
+  downsized for area or power beyond what timing repair does.
 - Sign-off counts each register file at its Liberty power on the workload plus
   the limits' 3 mW, about 9.2 mW, in the drop analysis, against the
   specification's estimate of 3 mW a file. The drop passes either way.
-- CI takes about 26 minutes against the 20 aimed at. The flow through placement
-  alone takes 23 minutes, and the function checks run beside it.
+- CI took 23 minutes on 134564c against the 20 aimed at. The flow through
+  placement takes most of it, and the function checks run beside it.
 - In the recovery trials one endpoint, a lane FIFO clock gate enable, lost
   0.1 ps with no swapped cell on its paths, their nets or its fanin, and the
   cause was not found; the stage then blames the round's cells in the path's
   modules. Which cells a pass blames differed once between two runs from the
   same state, so the Vt mix is not proven to repeat from run to run, although
-  three later runs repeated it exactly.
+  later runs repeated it exactly.
 - The recovery stage runs two router checks of about 18 GB each; two copies of
   the stage at once were stopped by the out-of-memory killer on 47 GB.
 - The flow's own repair stages and the fill stage's report still time both
-  corners in one session, with the bias that the recovery stage had: the fill
-  report reads func setup at FF 322.6 ps where the sign-off reads 316.6 ps.
-  Only the sign-off's figures are quoted.
+  corners in one session. Against the sign-off this mostly moves the port
+  budgets' reference register; the hold margins now cover what extraction
+  takes away (`runs/closure_hold_margin.rst`). Only the sign-off's figures
+  are quoted.
 - The netlist with physical cells was not compared with the layout.
 
 ## RTL freeze
@@ -148,7 +200,7 @@ The test command, which CI runs:
 It runs the sign-off tool's lock, design, bench, coverage and mutant checks
 beside the flow: the four-state reset run, the flow through detailed placement
 and the scan stitch, `signoff run --early` on the stitched database, the
-floorplan check and the scan shift check. It takes about 26 minutes, most of
+floorplan check and the scan shift check. It takes about 23 minutes, most of
 it the flow through placement. Other targets:
 
 | Target | What it does |
@@ -158,8 +210,9 @@ it the flow through placement. Other targets:
 | `make cts`, `make route`, `make recover` | clock tree with scan order and timing repair, global and detailed routing, Vt recovery |
 | `make final` | fill, the final database, DEF, netlist and GDS, the pictures and the TT leaf slew reports |
 | `make views` | the hand-off views in `build/flow/views`: GDS, LEF, netlists, SPEF, SDC per mode, Liberty at SS and FF |
-| `make signoff` | everything above, the whole sign-off run in `build/signoff-full`, then `make check-final` (hours) |
+| `make signoff` | everything above, the whole sign-off run in `build/signoff-full`, then `make check-final` and `make power-split` (hours) |
 | `make check-final` | own checks of the final database: scan shift, four-state run, floorplan, Vt mix and TT leakage, views |
+| `make power-split` | the workload power of a sign-off run (`POWER_SIGNOFF`, default `build/signoff-full`) by group and unit |
 | `make check-floorplan`, `make check-scan` | the floorplan check and the scan shift check, each also on its bad cases |
 | `make model` | the Murphi models (outside CI) |
 | `make four-state` | the four-state reset simulation in Icarus on the RTL |
