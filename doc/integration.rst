@@ -7,13 +7,13 @@ instantiates it eight times, once for each group of beam-array rows. This page
 gives what the chip must provide around it and what it can expect at the
 block's edges.
 
-Measured figures come from run ``release-1.0.1``, one ``make signoff`` from a
-clean clone into an empty build folder at the release commit. It routes the
-same database as run ``route-4`` and takes it through the Vt recovery stage,
-which times each mode and corner in a session of its own, then through fill,
-the views and the sign-off. Each table of measured figures names its run and
-where its figures were taken, and the figures of a later run replace them
-table by table.
+Measured figures come from run ``power-3``, one ``make signoff`` from a
+clean clone into an empty build folder at commit 134564c, the release 1.1
+candidate. It builds the block from synthesis through routing and the Vt
+recovery stage, which times each mode and corner in a session of its own,
+then through fill, the views and the sign-off. Each table of measured
+figures names its run and where its figures were taken, and the figures of
+a later run replace them table by table.
 
 Outline
 -------
@@ -67,7 +67,7 @@ between two layers, and pins on one layer are 0.768 um apart. Each pin is a
 rectangle of its layer's width (0.024 um on M4 and M5, 0.032 um on M6 and M7)
 that reaches 0.2 um into the block from the edge. Positions are pin centres
 along the edge. The table is read from the final DEF of run
-``release-1.0.1``.
+``power-3``.
 
 .. list-table::
    :header-rows: 1
@@ -126,12 +126,12 @@ along the edge. The table is read from the final DEF of run
      - M5
      - 1
      - ``clk``
-     - x 83.148
+     - x 81.612
    * - South, y = 0
      - M7
      - 1
      - ``rst_n``
-     - x 83.536
+     - x 82.000
 
 There are 317 signal pins. The tile output pins reach west from the notch edge
 into the block. No signal pin or wire of the block lies above M7.
@@ -148,7 +148,7 @@ on them. Every strap is 1.600 um wide, and the straps of each net are 10.8 um
 apart. Each ``VDD`` strap lies 3.2 um east of a ``VSS`` strap, and the
 easternmost ``VSS`` strap has no ``VDD`` strap beside it. The six easternmost
 straps of each net stop below the notch. The table is read from the final DEF
-of run ``release-1.0.1``.
+of run ``power-3``.
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +186,7 @@ Grid layers
 M8 and M9 carry the block's mesh and nothing else. The core's M7 straps join
 M6 to it, and two M7 straps of each net over every register file take the
 file's current straight up to M8. The figures are those of the grid stage
-that built the grid of run ``release-1.0.1``.
+that built the grid of run ``power-3``.
 
 .. list-table::
    :header-rows: 1
@@ -239,28 +239,29 @@ gets what remains of the chip's limit after the block's 3% on each rail.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure, run ``release-1.0.1``, sign-off ``ir`` and ``power``
+   * - Figure, run ``power-3``, sign-off ``ir`` and ``power``
      - ``VDD``
      - ``VSS``
    * - Block's share of the limit
      - 3% (21 mV)
      - 3% (21 mV)
    * - Worst drop inside the block
-     - 1.51% (10.6 mV)
-     - 1.59% (11.1 mV)
+     - 1.46% (10.2 mV)
+     - 1.66% (11.6 mV)
    * - Where
-     - ``clkbuf_sram_5``, at (146.1, 47.3)
+     - ``clkbuf_sram_2``, at (83.9, 110.4)
      - ``clkbuf_sram_5``, at (146.1, 47.5)
    * - Power on the workload at TT
-     - 98.4 mW
-     - 98.4 mW
+     - 93.6 mW
+     - 93.6 mW
    * - Mean supply current
-     - 141 mA
-     - 141 mA
+     - 134 mA
+     - 134 mA
 
-Run ``release-1.0.1`` keeps both rails within the block's share. The worst
-drop is at the clock buffer beside the register file of bank 5, in the leg
-below the notch.
+Run ``power-3`` keeps both rails within the block's share. The worst drop on
+``VDD`` is at the clock buffer beside the register file of bank 2, in the
+upper leg. On ``VSS`` it is at the clock buffer beside the register file of
+bank 5, in the leg below the notch.
 
 Clocks
 ------
@@ -289,7 +290,7 @@ Arrivals run from the clock pin to the register clock pins on the rising
 edge. The earliest is an early arrival and the latest a late one, with 5% OCV
 on both. The mean is the one that the port budgets count from. For ``clk`` the
 earliest arrival is a register file's, whose branches are hung early on
-purpose. The figures are from run ``release-1.0.1``. The means are the
+purpose. The figures are from run ``power-3``. The means are the
 sign-off's, and the earliest and latest arrivals come from the flow's clock
 report after fill, which loads no typical corner.
 
@@ -304,34 +305,34 @@ report after fill, which loads no typical corner.
      - Latest (ps)
    * - ``clk``
      - SS
-     - 276.5
-     - 177.2
-     - 344.1
+     - 320.8
+     - 189.2
+     - 387.8
    * - ``clk``
      - TT
-     - 203.2
+     - 232.5
      -
      -
    * - ``clk``
      - FF
-     - 162.2
-     - 104.8
-     - 198.5
+     - 182.3
+     - 107.3
+     - 217.6
    * - ``apb_pclk``
      - SS
-     - 112.2
-     - 101.4
-     - 125.4
+     - 120.1
+     - 107.7
+     - 133.0
    * - ``apb_pclk``
      - TT
-     - 82.2
+     - 86.6
      -
      -
    * - ``apb_pclk``
      - FF
-     - 65.8
-     - 58.8
-     - 74.9
+     - 67.9
+     - 60.8
+     - 75.7
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -342,7 +343,7 @@ are each a register ANDed with the synchronized reset, and the reset
 synchronizer counts among their registers. ``m_axis_tile_tready`` and the APB
 ports pass logic on the way to and from theirs. The ranges are midway between
 early and late arrival, from a timing session on the final database of run
-``release-1.0.1``.
+``power-3``.
 
 .. list-table::
    :header-rows: 1
@@ -356,39 +357,39 @@ early and late arrival, from a timing session on the final database of run
    * - Shot input
      - 65
      - ``clk``
-     - 253.0 to 285.3
-     - 151.2 to 176.3
+     - 316.2 to 334.4
+     - 183.3 to 197.8
    * - ``s_axis_shot_tready``
      - 2
      - ``clk``
-     - 259.5 to 273.3
-     - 153.8 to 165.7
+     - 316.2 to 322.4
+     - 183.3 to 186.4
    * - Tile output
      - 148
      - ``clk``
-     - 273.3 to 284.5
-     - 161.9 to 167.4
+     - 306.6 to 327.8
+     - 177.1 to 187.6
    * - ``m_axis_tile_tready``
      - 20
      - ``clk``
-     - 270.1 to 277.6
-     - 160.1 to 167.0
+     - 303.3 to 315.3
+     - 174.5 to 181.5
    * - APB input
      - 352
      - ``apb_pclk``
-     - 110.2 to 115.0
-     - 63.5 to 68.7
+     - 116.8 to 123.2
+     - 65.5 to 70.5
    * - APB output
      - 34
      - ``apb_pclk``
-     - 112.6 to 114.7
-     - 66.1 to 68.0
+     - 117.8 to 122.7
+     - 66.4 to 70.0
 
 The sign-off holds every port register within 5% of the period of the mean
-arrival, 44.4 ps for ``clk``. In functional mode run ``release-1.0.1`` has
-them within 23.4 ps at SS, 15.1 ps at TT and 14.1 ps at FF.
+arrival, 44.4 ps for ``clk``. In functional mode run ``power-3`` has
+them within 17.6 ps at SS, 14.7 ps at TT and 15.5 ps at FF.
 ``m_axis_tile_tready`` also enables the clock gate of the output FIFO, whose
-clock arrives at 162.7 ps at SS and 96.0 ps at FF.
+clock arrives at 203.7 ps at SS and 116.6 ps at FF.
 
 Resets
 ------
@@ -496,40 +497,40 @@ clock from the pin.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Slack left, run ``release-1.0.1``, sign-off ``slack``
+   * - Slack left, run ``power-3``, sign-off ``slack``
      - Setup at SS (ps)
      - Hold at FF (ps)
    * - Shot input
-     - 228.5
-     - 29.0
+     - 133.8
+     - 14.2
    * - ``s_axis_shot_tready``
-     - 200.2
-     - 78.2
+     - 182.3
+     - 74.0
    * - Tile output
-     - 252.2
-     - 48.3
+     - 199.4
+     - 46.6
    * - ``m_axis_tile_tready``
-     - 109.4
-     - 29.1
+     - 105.3
+     - 31.1
    * - APB input
-     - 4,818.7
-     - 19.0
+     - 4,828.8
+     - 16.3
    * - APB output
-     - 5,286.9
+     - 5,266.8
      - 50.4
 
-``m_axis_tile_tready`` keeps the least setup slack, at the enable of the
-output FIFO's clock gate.
+``m_axis_tile_tready`` keeps the least setup slack, at the occupancy count of
+the output FIFO.
 
 Test
 ----
 
 Scan shift runs at 100 MHz on both clocks with ``test_mode`` and ``scan_en``
 at 1. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The clock tree
-stage orders each chain again along the clock leaves and keeps its flip-flops,
-so the lengths stay those of the scan stitch. The table is read from the chain
-list of the clock tree stage of run ``release-1.0.1``, which holds the final
-order.
+stage stitches the core's flip-flops again in one walk over all the clock
+leaves and cuts the walk into chains 0 to 6 of balanced length, and chain 7
+is walked alone. The table is read from the chain list of the clock tree
+stage of run ``power-3``, which holds the final order.
 
 .. list-table::
    :header-rows: 1

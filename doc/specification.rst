@@ -340,7 +340,7 @@ and ``apb_pclk`` to one period of the clock that they enter, with
 a disabled arc or a clock group. Clock groups would remove the bounds on the
 crossings, so a path between the two clocks that no exception names stays
 timed and fails. The endpoint counts are those of the sign-off run of
-``release-1.0.1``, for each exception alone, and a bound covers the same
+``power-3``, for each exception alone, and a bound covers the same
 endpoints as the hold cut that goes with it. The pins that a case analysis
 holds were counted on the final database of the same run.
 
@@ -359,9 +359,9 @@ holds were counted on the final database of the same run.
        the eight ``scan_out`` ports and selects the bypass of both reset
        synchronizers
    * - ``set_case_analysis`` on ``scan_en``
-     - 0, 12,580 pins
-     - 1, 12,580 pins
-     - Shift enable, on the SE pins of the 12,483 scan flip-flops and the 97
+     - 0, 12,604 pins
+     - 1, 12,604 pins
+     - Shift enable, on the SE pins of the 12,483 scan flip-flops and the 121
        clock gates
    * - ``set_false_path -setup`` from ``scan_in[*]``
      - 8 endpoints
@@ -371,7 +371,7 @@ holds were counted on the final database of the same run.
        timed against the core period. The hold check from ``scan_in`` stays
    * - Bound and hold cut from ``rst_n``
      - 888.889 ps, 3 endpoints each
-     - 10 ns, 1,046 endpoints each
+     - 10 ns, 1,070 endpoints each
      - Asserted at any time and released through ``ssa_reset_sync``, which
        makes the release safe. In functional mode it reaches only the
        synchronizer's two flip-flops and its bypass. In scan shift it passes
@@ -403,17 +403,17 @@ holds were counted on the final database of the same run.
      - The held counter value stays still until the read toggle has crossed
    * - Path exceptions in all
      - 13, with 470 endpoints
-     - 12, with 3,564 endpoints
+     - 12, with 3,612 endpoints
      - A bound and its hold cut count as two
 
-The sign-off run of ``release-1.0.1`` counts 29 exceptions, the 25 path
-exceptions of both modes and the four case analyses. Its 4,034 excepted
+The sign-off run of ``power-3`` counts 29 exceptions, the 25 path
+exceptions of both modes and the four case analyses. Its 4,082 excepted
 endpoints are the sum of the endpoints of every path exception over both
 modes, and an endpoint under a bound and its hold cut counts twice. The resets
-give 3,126 of them, almost all in scan shift, the held registers of the
+give 3,174 of them, almost all in scan shift, the held registers of the
 crossings 876, the synchronizers' first stages 24 and the scan inputs 8.
-Counted once, the exceptions cover 239 endpoints in ``func`` and 1,782 in
-``scan_shift``. The run timed 51,783 endpoints, 25,884 in ``func`` and 25,899
+Counted once, the exceptions cover 239 endpoints in ``func`` and 1,806 in
+``scan_shift``. The run timed 51,831 endpoints, 25,908 in ``func`` and 25,923
 in ``scan_shift``. It records the endpoints of each exception in its timing
 audit, and an exception that widens shows in its record check.
 
@@ -665,7 +665,7 @@ vertical edges and M5 and M7 on the south edge.
      - 2
      - South, under the middle of the lanes
      - M5, M7
-     - x 83.136 to 83.552
+     - x 81.600 to 82.016
 
 The supply pins are the M9 straps of the power grid.
 
@@ -720,9 +720,10 @@ Clock tree
 ``clk`` and ``apb_pclk`` each get a tree from their pins on the south edge.
 Leaves hold at most 20 registers within 25 um, because leaf wires with the
 default 50 um put the shot input registers at the west edge well behind the
-mean arrival. Leaf buffers are BUFx4, and the root and the levels above the
-leaves are BUFx8. The tree builder adds no dummy loads. The ICGx1 clock gates
-hang on the ``clk`` tree, and each gate drives a tree of its own.
+mean arrival. The leaf buffers of the ungated trees are BUFx4, and the root,
+the levels above the leaves and the trees below the clock gates are BUFx8.
+The tree builder adds no dummy loads. The ICGx1 clock gates hang on the
+``clk`` tree, and each gate drives a tree of its own.
 
 The sizes come from the workload's power. Release 1.0.1 built the trees of
 BUFx12 alone, and its clock buffers drew 8.5 mW of the standard cells'
@@ -751,10 +752,10 @@ port budgets count from the registers' mean clock arrival.
 Register file lead after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In run ``release-1.0.1`` the tree stage left the files 17.0 to 30.2 ps ahead
+In run ``power-3`` the tree stage left the files 8.7 to 45.7 ps ahead
 of their earliest launching registers, and after routing and Vt recovery they
-led by 14.3 to 28.6 ps. Routing took the most from bank 4, whose lead fell
-from 25.5 to 14.3 ps. Hold at FF still passed on every input of every file.
+led by 9.5 to 42.1 ps. Routing took the most from bank 6, whose lead fell
+from 45.2 to 38.9 ps. Hold at FF still passed on every input of every file.
 The lead that a file needs follows from its worst hold slack.
 
 A branch that becomes d ps slower moves the file's early clock arrival, on
@@ -768,8 +769,8 @@ hold, which comes from a view at typical only. The 5 ps are a tenth of it.
 
 The leads are at FF, from the flow's clock report after fill, and the slacks
 are from the FF hold check of the sign-off run, both of run
-``release-1.0.1``. The clock report also gives each file's worst hold slack
-and the lead it needs, and in ``release-1.0.1`` its slacks agree with the
+``power-3``. The clock report also gives each file's worst hold slack
+and the lead it needs, and in ``power-3`` its slacks agree with the
 sign-off run's to 0.1 ps.
 
 .. list-table::
@@ -783,66 +784,61 @@ sign-off run's to 0.1 ps.
      - Lead for zero slack (ps)
      - Lead needed (ps)
    * - 0
-     - 18.8
-     - 16.0
-     - ``waddr_in[0]``
-     - 4.4
-     - 9.4
+     - 42.1
+     - 41.0
+     - ``wdata_in[58]``
+     - 5.0
+     - 10.0
    * - 1
-     - 16.3
-     - 13.6
-     - ``wdata_in[45]``
-     - 4.1
-     - 9.1
+     - 35.4
+     - 26.2
+     - ``wdata_in[54]``
+     - 11.7
+     - 16.7
    * - 2
-     - 21.2
-     - 6.5
-     - ``wdata_in[52]``
-     - 15.3
-     - 20.3
+     - 29.2
+     - 25.4
+     - ``wdata_in[60]``
+     - 6.2
+     - 11.2
    * - 3
-     - 22.2
-     - 11.3
-     - ``waddr_in[4]``
-     - 12.0
-     - 17.0
+     - 9.5
+     - 15.0
+     - ``wdata_in[57]``
+     - -4.1
+     - 0.9
    * - 4
-     - 14.3
-     - 9.7
-     - ``waddr_in[1]``
-     - 5.5
-     - 10.5
+     - 25.2
+     - 19.5
+     - ``waddr_in[2]``
+     - 7.5
+     - 12.5
    * - 5
-     - 26.4
-     - 38.1
-     - ``raddr_in[1]``
-     - -8.1
-     - -3.1
+     - 15.7
+     - 14.3
+     - ``waddr_in[2]``
+     - 2.7
+     - 7.7
    * - 6
-     - 28.6
-     - 27.5
-     - ``wdata_in[39]``
-     - 3.7
-     - 8.7
+     - 38.9
+     - 35.2
+     - ``wdata_in[47]``
+     - 7.0
+     - 12.0
    * - 7
-     - 17.8
-     - 12.8
-     - ``wdata_in[3]``
-     - 6.3
-     - 11.3
+     - 15.6
+     - 16.6
+     - ``ren_in``
+     - 0.6
+     - 5.6
 
-Bank 2 needs the most, 20.3 ps. Its worst path is launched by a register that
-clocks 1.8 ps after its earliest launcher, and the check takes back 4.6 ps of
-pessimism on the tree that the two clock paths share. Bank 4 held with 5.5 ps
-before Vt recovery (run ``route-4``) and holds with 9.7 ps after it, so it
-needs 10.5 ps of its 14.3 ps lead. Its worst path starts at its earliest
-launcher, and the check takes nothing back. Banks 1 and 7 take back 10.4 and
-14.6 ps, so they need only 9.1 and 11.3 ps, and bank 5 holds with 38.1 ps and
-needs no lead at all. The planned 25 ps covers every bank of this run, but
-after routing bank 2 keeps only 0.9 ps more lead than it needs. The figures
-hold for this run's taps and placement only, because another tap changes the
-shared part of the tree, and they are worked out again from every routed run.
-Setup into the files at SS keeps at least 425 ps of slack, which a longer lead
+Bank 1 needs the most, 16.7 ps of its 35.4 ps lead. Bank 3 has the shortest
+lead, 9.5 ps, and holds with 15.0 ps, so it needs only 0.9 ps. The planned
+25 ps covers every bank of this run, and after routing bank 5 keeps the least
+lead beyond what it needs, 8.0 ps. The figures hold for this run's taps and
+placement only, because another tap changes the shared part of the tree, and
+they are worked out again from every routed run.
+Setup into the files at SS keeps at least 352 ps of slack, which a longer lead
 can spend.
 
 Scan chains
@@ -880,7 +876,7 @@ goes to the nearest leaf whose step costs at most 4 ps, or else to the
 cheapest. Chain 7 keeps its flops and is walked alone in the same way. The
 chains are 5 to 9 mm long, against 4 to 6 mm when each chain kept the flops
 of its strip, and the hold buffers on scan inputs fall from 1,388 in release
-1.0.1 to 89 in release 1.1 (run ``power-2``). The final chain list is
+1.0.1 to 78 in release 1.1 (run ``power-3``). The final chain list is
 ``reports/4_1_scan_chains.txt``, which the shift check of the routed netlist
 reads.
 
@@ -895,42 +891,44 @@ takes an endpoint below the smaller of its slack before recovery and its
 check's margin (25 ps for setup, 5 ps for hold), and no check may lose worst
 slack. TT is timed for the report only. Cells on clock nets, the clock gates
 and the register files keep their masters. The Vt shares are counted by
-instance without tap, fill and decap, and the slacks are the sign-off's worst
-func slacks.
+instance without tap, fill and decap, and the slacks are the worst func
+slacks. Both columns come from the recovery stage's report of run
+``power-3``. Its sign-off agrees on setup at SS and on every hold slack, and
+finds 309.2 ps of setup at FF and 226.7 ps at TT.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Before recovery, run ``route-4``
-     - After recovery, run ``release-1.0.1``
+     - Before recovery
+     - After recovery
    * - SLVT
-     - 18.8%
-     - 3.0%
+     - 20.0%
+     - 2.8%
    * - LVT
-     - 31.0%
-     - 12.7%
+     - 33.6%
+     - 13.3%
    * - RVT
-     - 50.2%
-     - 84.3%
+     - 46.4%
+     - 83.9%
    * - Setup at SS (ps)
-     - 25.5
-     - 25.8
+     - 27.7
+     - 27.8
    * - Setup at FF (ps)
-     - 314.8
-     - 316.6
+     - 305.4
+     - 307.5
    * - Setup at TT (ps)
-     - 238.2
-     - 240.2
+     - 226.4
+     - 228.2
    * - Hold at SS (ps)
-     - 16.2
-     - 27.1
+     - 25.9
+     - 27.9
    * - Hold at FF (ps)
-     - 5.5
-     - 6.5
+     - 5.9
+     - 8.4
    * - Hold at TT (ps)
-     - 15.8
+     - 14.4
      - 17.0
 
 Floorplan check
@@ -1133,7 +1131,7 @@ sends. No exclusion is used. The coverage and mutant checks run in CI
 from RTL freeze on.
 
 Every run of the bench also passes on the synthesized netlist and on the
-final netlist of run ``release-1.0.1``, from three random starts and from all
+final netlist of run ``power-3``, from three random starts and from all
 ones, in the sign-off tool's gate-level check. The final netlist also passes
 the scan shift check through all eight chains and the four-state run after
 reset.
