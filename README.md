@@ -111,8 +111,9 @@ Open and unchecked:
 - Sign-off counts each register file at its Liberty power on the workload plus
   the limits' 3 mW, about 9.2 mW, in the drop analysis, against the
   specification's estimate of 3 mW a file. The drop passes either way.
-- CI took 23 minutes on 134564c against the 20 aimed at. The flow through
-  placement takes most of it, and the function checks run beside it.
+- CI took 23 and 26 minutes on 134564c and 0ae3c4d against the 20 aimed
+  at. The flow through placement takes most of it, and the function checks
+  run beside it.
 - In the recovery trials one endpoint, a lane FIFO clock gate enable, lost
   0.1 ps with no swapped cell on its paths, their nets or its fanin, and the
   cause was not found; the stage then blames the round's cells in the path's
@@ -202,7 +203,7 @@ The test command, which CI runs:
 It runs the sign-off tool's lock, design, bench, coverage and mutant checks
 beside the flow: the four-state reset run, the flow through detailed placement
 and the scan stitch, `signoff run --early` on the stitched database, the
-floorplan check and the scan shift check. It takes about 23 minutes, most of
+floorplan check and the scan shift check. It takes 23 to 26 minutes, most of
 it the flow through placement. Other targets:
 
 | Target | What it does |
