@@ -93,5 +93,6 @@ hundreds of picoseconds to spare, and no hold.
 With the clock gates the shot input's standard-cell power falls from 2.58 to
 0.77 mW at this stage. The crossbar's rises from 2.37 to 2.79 mW here,
 because the new gates' outputs have no simulated activity in this estimate
-and take the clock's. The sign-off run of release 1.1 gives the measured
-split.
+and take the clock's. The sign-off run of ``power-3`` measured the shot input
+at 0.64 mW and the crossbar at 1.90 mW, and the clock buffers at 5.34 mW
+(``runs/power_split.rst``).
