@@ -876,7 +876,7 @@ goes to the nearest leaf whose step costs at most 4 ps, or else to the
 cheapest. Chain 7 keeps its flops and is walked alone in the same way. The
 chains are 5 to 9 mm long, against 4 to 6 mm when each chain kept the flops
 of its strip, and the hold buffers on scan inputs fall from 1,388 in release
-1.0.1 to 78 in release 1.1 (run ``power-3``). The final chain list is
+1.0.1 to 78 in run ``power-3``. The final chain list is
 ``reports/4_1_scan_chains.txt``, which the shift check of the routed netlist
 reads.
 
