@@ -64,21 +64,22 @@ def main():
     report = json.loads((Path(args.signoff) / "report.json").read_text())
     figures = report["figures"]
 
+    worst = 0.0
     if args.estimate:
         print("estimate on an earlier stage's database, with the sign-off run's activity: not the sign-off's power")
         figures = dict(figures, power_mw=None)
-    names = {row["instance"] for row in rows}
-    if args.estimate:
-        names = set(signoff)
-    if names != set(signoff):
-        missing = sorted(set(signoff) - names)[:5]
-        extra = sorted(names - set(signoff))[:5]
-        sys.exit(f"power_split: instance lists differ (missing {missing}, extra {extra})")
-    worst = 0.0 if args.estimate else max(abs(row["total_w"] - signoff[row["instance"]]) for row in rows)
-    total_here = sum(row["total_w"] for row in rows)
-    total_signoff = sum(signoff.values())
-    if not args.estimate and abs(total_here - total_signoff) > 1e-3 * total_signoff:
-        sys.exit(f"power_split: total {total_here * 1e3:.3f} mW against the sign-off's {total_signoff * 1e3:.3f} mW")
+    else:
+        names = {row["instance"] for row in rows}
+        if names != set(signoff):
+            missing = sorted(set(signoff) - names)[:5]
+            extra = sorted(names - set(signoff))[:5]
+            sys.exit(f"power_split: instance lists differ (missing {missing}, extra {extra})")
+        worst = max(abs(row["total_w"] - signoff[row["instance"]]) for row in rows)
+        total_here = sum(row["total_w"] for row in rows)
+        total_signoff = sum(signoff.values())
+        if abs(total_here - total_signoff) > 1e-3 * total_signoff:
+            sys.exit(f"power_split: total {total_here * 1e3:.3f} mW against the sign-off's "
+                     f"{total_signoff * 1e3:.3f} mW")
 
     groups = collections.defaultdict(lambda: collections.Counter())
     units = collections.defaultdict(lambda: collections.Counter())

@@ -34,7 +34,7 @@ renews `runs/signoff.csv`. The release run and `signoff run --release` have
 not been run for release 1.1 (`runs/power_3.rst`). The last signed-off
 release is 1.0.1, commit 5d6d84b, described below.
 
-| Figure | Release 1.0.1 (`release-1.0.1`) | Release 1.1 candidate (`power-3`) |
+| Figure | Release 1.0.1 (`release-1.0.1`, 5d6d84b) | Release 1.1 candidate (`power-3`, 134564c) |
 |---|---|---|
 | Standard-cell power on the workload | 24.83 mW | 20.04 mW (-19.3%) |
 | of it the clock network | 15.94 mW | 11.28 mW |
