@@ -372,7 +372,57 @@ The standard cells draw 19.3% less than in release 1.0.1, the clock network
 2.37 to 1.90 mW with their new clock gates. The clock buffers fall from 8.49
 to 5.34 mW with smaller buffers and 577 fewer cells, 714 dummy loads among
 them, and the hold buffers from 0.31 to 0.05 mW. Combinational logic grows
-by 0.36 mW; we have not traced which cells take it.
+by 0.36 mW, which the banks more than account for.
+
+Combinational power in the banks
+--------------------------------
+
+The banks' combinational cells draw 1.719 mW against 1.310 mW in release
+1.0.1 (+0.41 mW), while every other unit stays within 0.06 mW. The banks'
+netlist is the same in both releases apart from two inverters, so the
+difference is activity. The sign-off's activity file shows that the
+registered forwarding selects now toggle 20 to 50 times as often:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Select register (mean of eight banks)
+     - Toggles a second, release 1.0.1
+     - Toggles a second, candidate
+     - Time high, release 1.0.1
+     - Time high, candidate
+   * - ``sel_wr``
+     - 8.1 x 10^6
+     - 4.06 x 10^8
+     - 0.4%
+     - 18.2%
+   * - ``sel_b1``
+     - 6.8 x 10^6
+     - 1.86 x 10^8
+     - 0.3%
+     - 8.3%
+   * - ``sel_b2``
+     - 7.4 x 10^6
+     - 1.29 x 10^8
+     - 0.3%
+     - 5.7%
+   * - ``sel_rd``
+     - 1.96 x 10^7
+     - 4.09 x 10^8
+     - 99.0%
+     - 67.8%
+
+The cause is the new clock gate on the crossbar's X1 operation register. On
+a cycle without a grant the register now keeps the last operation, so the
+bank's ``r_addr`` repeats the address of the update one stage ahead. The
+address compares (``hit_wr``, ``hit_b1``, ``hit_b2``) qualify only the older
+stage's valid bit, not ``r_valid``, so on such idle cycles they hit, and the
+forward mux switches from ``rd_q`` to ``wr_q_data`` or a bypass register.
+The saturating adders then see new operands on cycles whose result is never
+written. Before the gate, an idle X1 register took an all-zero operation,
+whose address 0 rarely matched. Qualifying the compares with
+``r_valid`` would hold the mux on ``rd_q`` through idle cycles. It is an RTL
+change in the bank and needs its own review, so release 1.1 leaves it.
 
 The register files
 ------------------
