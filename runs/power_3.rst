@@ -88,9 +88,9 @@ Against release 1.0.1
      - 166.9
      - 198.6
      -
-   * - Port register skew from the mean (ps, limit 44.4)
-     - 42.7
-     - 34.8
+   * - Port register skew from the mean, func at SS (ps, limit 44.4)
+     - 23.4
+     - 17.6
      -
    * - Clock slew at register clock pins, TT (ps, limit 60)
      - 26.6
