@@ -244,9 +244,15 @@ set setup_margin 25.0
 set hold_margin 5.0
 set flop_hold_guard 2.0
 
+# Slew: the kit's 320 ps limit on every pin, as the sign-off checks it, less a margin. A pin over
+# the rule's limit before recovery may not get worse.
+set slew_limit 320.0
+set slew_margin 5.0
+
 set candidate_names [lmap dbinst [dict keys $originals] {$dbinst getName}]
 ask [concat $held $reported] set_candidates $candidate_names
 set rule_lines [ask $held init_rule $setup_margin $hold_margin]
+set slew_before [ask $held init_slew_rule [expr {$slew_limit - $slew_margin}]]
 
 # Worst setup slack of each candidate over the held sessions, and for a flop its worst hold slack at
 # its data pins ("-" for any other cell)
@@ -373,6 +379,7 @@ foreach threshold {250 160 100 65 45 32} {
 
 set figures_after [timing_figures]
 set mix_after [vt_mix]
+set slew_after [ask $held slew_figures]
 
 # Swaps by kind
 set swaps {}
@@ -508,6 +515,15 @@ puts $channel "Rule: every endpoint keeps at least the smaller of its closed sla
 puts $channel "[format %.0f $setup_margin] ps for setup and [format %.0f $hold_margin] ps for hold, at SS and FF in func and scan_shift,"
 puts $channel "or the check's closed worst slack where that is larger, so no check loses worst slack."
 puts $channel "Flops are tried only with [format %.0f [expr {$hold_margin + $flop_hold_guard}]] ps of hold at their data pins."
+puts $channel "Slew: every pin at or under [format %.0f [expr {$slew_limit - $slew_margin}]] ps (the [format %.0f $slew_limit] ps limit less [format %.0f $slew_margin] ps), or under its slew"
+puts $channel "before recovery where that was higher, in every held session. Pins over [format %.0f [expr {$slew_limit - $slew_margin}]] ps and the worst of them:"
+puts $channel "session          before pins  worst (ps)   after pins  worst (ps)"
+foreach key $held {
+  lassign [lindex [dict get $slew_before $key] 0] rule_limit pins_before worst_before
+  lassign [lindex [dict get $slew_after $key] 0] pins_after worst_after
+  puts $channel [format "  %-14s %11d %11s %12d %11s" $key $pins_before \
+    [expr {$pins_before ? [format %.2f $worst_before] : "-"}] $pins_after [expr {$pins_after ? [format %.2f $worst_after] : "-"}]]
+}
 puts $channel ""
 puts $channel "Rounds"
 puts $channel "threshold   raised     kept   passes   seconds"
