@@ -7,13 +7,12 @@ instantiates it eight times, once for each group of beam-array rows. This page
 gives what the chip must provide around it and what it can expect at the
 block's edges.
 
-Measured figures come from run ``power-3``, one ``make signoff`` from a
-clean clone into an empty build folder at commit 134564c, the release 1.1
-candidate. It builds the block from synthesis through routing and the Vt
+Measured figures come from run ``release-1.1``, one ``make signoff`` from a
+clean clone into an empty build folder at commit aa51f83, which signs off
+release 1.1. It builds the block from synthesis through routing and the Vt
 recovery stage, which times each mode and corner in a session of its own,
 then through fill, the views and the sign-off. Each table of measured
-figures names its run and where its figures were taken, and the figures of
-a later run replace them table by table.
+figures names its run and where its figures were taken.
 
 Outline
 -------
@@ -67,7 +66,7 @@ between two layers, and pins on one layer are 0.768 um apart. Each pin is a
 rectangle of its layer's width (0.024 um on M4 and M5, 0.032 um on M6 and M7)
 that reaches 0.2 um into the block from the edge. Positions are pin centres
 along the edge. The table is read from the final DEF of run
-``power-3``.
+``release-1.1``.
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +147,7 @@ on them. Every strap is 1.600 um wide, and the straps of each net are 10.8 um
 apart. Each ``VDD`` strap lies 3.2 um east of a ``VSS`` strap, and the
 easternmost ``VSS`` strap has no ``VDD`` strap beside it. The six easternmost
 straps of each net stop below the notch. The table is read from the final DEF
-of run ``power-3``.
+of run ``release-1.1``.
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +185,7 @@ Grid layers
 M8 and M9 carry the block's mesh and nothing else. The core's M7 straps join
 M6 to it, and two M7 straps of each net over every register file take the
 file's current straight up to M8. The figures are those of the grid stage
-that built the grid of run ``power-3``.
+that built the grid of run ``release-1.1``.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +238,7 @@ gets what remains of the chip's limit after the block's 3% on each rail.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure, run ``power-3``, sign-off ``ir`` and ``power``
+   * - Figure, run ``release-1.1``, sign-off ``ir`` and ``power``
      - ``VDD``
      - ``VSS``
    * - Block's share of the limit
@@ -252,13 +251,13 @@ gets what remains of the chip's limit after the block's 3% on each rail.
      - ``clkbuf_sram_2``, at (83.9, 110.4)
      - ``clkbuf_sram_5``, at (146.1, 47.5)
    * - Power on the workload at TT
-     - 93.6 mW
-     - 93.6 mW
+     - 93.7 mW
+     - 93.7 mW
    * - Mean supply current
      - 134 mA
      - 134 mA
 
-Run ``power-3`` keeps both rails within the block's share. The worst drop on
+Run ``release-1.1`` keeps both rails within the block's share. The worst drop on
 ``VDD`` is at the clock buffer beside the register file of bank 2, in the
 upper leg. On ``VSS`` it is at the clock buffer beside the register file of
 bank 5, in the leg below the notch.
@@ -290,7 +289,7 @@ Arrivals run from the clock pin to the register clock pins on the rising
 edge. The earliest is an early arrival and the latest a late one, with 5% OCV
 on both. The mean is the one that the port budgets count from. For ``clk`` the
 earliest arrival is a register file's, whose branches are hung early on
-purpose. The figures are from run ``power-3``. The means are the
+purpose. The figures are from run ``release-1.1``. The means are the
 sign-off's, and the earliest and latest arrivals come from the flow's clock
 report after fill, which loads no typical corner.
 
@@ -305,19 +304,19 @@ report after fill, which loads no typical corner.
      - Latest (ps)
    * - ``clk``
      - SS
-     - 320.8
-     - 189.2
-     - 387.8
+     - 321.2
+     - 188.3
+     - 389.8
    * - ``clk``
      - TT
-     - 232.5
+     - 232.8
      -
      -
    * - ``clk``
      - FF
-     - 182.3
-     - 107.3
-     - 217.6
+     - 182.5
+     - 106.2
+     - 219.8
    * - ``apb_pclk``
      - SS
      - 120.1
@@ -330,9 +329,9 @@ report after fill, which loads no typical corner.
      -
    * - ``apb_pclk``
      - FF
-     - 67.9
+     - 68.0
      - 60.8
-     - 75.7
+     - 75.9
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -342,8 +341,9 @@ straight from registers. ``s_axis_shot_tready`` and ``m_axis_tile_tvalid``
 are each a register ANDed with the synchronized reset, and the reset
 synchronizer counts among their registers. ``m_axis_tile_tready`` and the APB
 ports pass logic on the way to and from theirs. The ranges are midway between
-early and late arrival, from a timing session on the final database of run
-``power-3``.
+early and late arrival, from a timing session a corner on the final database
+of run ``release-1.1`` with the fill stage's parasitics
+(``scripts/port_figures.tcl``), whose worst slacks equal the sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -357,39 +357,39 @@ early and late arrival, from a timing session on the final database of run
    * - Shot input
      - 65
      - ``clk``
-     - 316.2 to 334.4
-     - 183.3 to 197.8
+     - 316.8 to 336.3
+     - 183.5 to 198.8
    * - ``s_axis_shot_tready``
      - 2
      - ``clk``
-     - 316.2 to 322.4
-     - 183.3 to 186.4
+     - 316.8 to 322.3
+     - 183.5 to 185.8
    * - Tile output
      - 148
      - ``clk``
-     - 306.6 to 327.8
-     - 177.1 to 187.6
+     - 306.8 to 328.3
+     - 177.0 to 187.9
    * - ``m_axis_tile_tready``
      - 20
      - ``clk``
-     - 303.3 to 315.3
-     - 174.5 to 181.5
+     - 304.8 to 316.8
+     - 175.2 to 182.0
    * - APB input
      - 352
      - ``apb_pclk``
-     - 116.8 to 123.2
-     - 65.5 to 70.5
+     - 116.8 to 123.1
+     - 65.4 to 70.7
    * - APB output
      - 34
      - ``apb_pclk``
-     - 117.8 to 122.7
-     - 66.4 to 70.0
+     - 117.9 to 122.2
+     - 66.5 to 69.7
 
 The sign-off holds every port register within 5% of the period of the mean
-arrival, 44.4 ps for ``clk``. In functional mode run ``power-3`` has
-them within 17.6 ps at SS, 14.7 ps at TT and 15.5 ps at FF.
+arrival, 44.4 ps for ``clk``. In functional mode run ``release-1.1`` has
+them within 16.4 ps at SS, 15.8 ps at TT and 16.3 ps at FF.
 ``m_axis_tile_tready`` also enables the clock gate of the output FIFO, whose
-clock arrives at 203.7 ps at SS and 116.6 ps at FF.
+clock arrives at 204.3 ps at SS and 117.1 ps at FF.
 
 Resets
 ------
@@ -497,30 +497,31 @@ clock from the pin.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Slack left, run ``power-3``, sign-off ``slack``
+   * - Slack left, run ``release-1.1``, ``scripts/port_figures.tcl``
      - Setup at SS (ps)
      - Hold at FF (ps)
    * - Shot input
-     - 133.8
-     - 14.2
+     - 135.5
+     - 13.5
    * - ``s_axis_shot_tready``
-     - 182.3
-     - 74.0
+     - 183.1
+     - 74.9
    * - Tile output
-     - 199.4
-     - 46.6
+     - 198.1
+     - 47.9
    * - ``m_axis_tile_tready``
-     - 105.3
-     - 31.1
+     - 96.1
+     - 30.2
    * - APB input
-     - 4,828.8
-     - 16.3
+     - 4,830.2
+     - 15.6
    * - APB output
-     - 5,266.8
-     - 50.4
+     - 5,275.4
+     - 50.3
 
-``m_axis_tile_tready`` keeps the least setup slack, at the occupancy count of
-the output FIFO.
+``m_axis_tile_tready`` keeps the least setup slack, 96.1 ps at the enable of
+the output FIFO's clock gate. Its worst path to a register ends at the
+FIFO's occupancy count, with 107.4 ps in the session and in the sign-off.
 
 Test
 ----
@@ -530,7 +531,7 @@ at 1. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The clock tree
 stage stitches the core's flip-flops again in one walk over all the clock
 leaves and cuts the walk into chains 0 to 6 of balanced length, and chain 7
 is walked alone. The table is read from the chain list of the clock tree
-stage of run ``power-3``, which holds the final order.
+stage of run ``release-1.1``, which holds the final order.
 
 .. list-table::
    :header-rows: 1

@@ -340,7 +340,7 @@ and ``apb_pclk`` to one period of the clock that they enter, with
 a disabled arc or a clock group. Clock groups would remove the bounds on the
 crossings, so a path between the two clocks that no exception names stays
 timed and fails. The endpoint counts are those of the sign-off run of
-``power-3``, for each exception alone, and a bound covers the same
+``release-1.1``, for each exception alone, and a bound covers the same
 endpoints as the hold cut that goes with it. The pins that a case analysis
 holds were counted on the final database of the same run.
 
@@ -406,7 +406,7 @@ holds were counted on the final database of the same run.
      - 12, with 3,612 endpoints
      - A bound and its hold cut count as two
 
-The sign-off run of ``power-3`` counts 29 exceptions, the 25 path
+The sign-off run of ``release-1.1`` counts 29 exceptions, the 25 path
 exceptions of both modes and the four case analyses. Its 4,082 excepted
 endpoints are the sum of the endpoints of every path exception over both
 modes, and an endpoint under a bound and its hold cut counts twice. The resets
@@ -752,10 +752,10 @@ port budgets count from the registers' mean clock arrival.
 Register file lead after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In run ``power-3`` the tree stage left the files 8.7 to 45.7 ps ahead
+In run ``release-1.1`` the tree stage left the files 8.7 to 45.7 ps ahead
 of their earliest launching registers, and after routing and Vt recovery they
-led by 9.5 to 42.1 ps. Routing took the most from bank 6, whose lead fell
-from 45.2 to 38.9 ps. Hold at FF still passed on every input of every file.
+led by 10.9 to 43.0 ps. Routing took the most from bank 1, whose lead fell
+from 38.8 to 32.9 ps. Hold at FF still passed on every input of every file.
 The lead that a file needs follows from its worst hold slack.
 
 A branch that becomes d ps slower moves the file's early clock arrival, on
@@ -769,8 +769,8 @@ hold, which comes from a view at typical only. The 5 ps are a tenth of it.
 
 The leads are at FF, from the flow's clock report after fill, and the slacks
 are from the FF hold check of the sign-off run, both of run
-``power-3``. The clock report also gives each file's worst hold slack
-and the lead it needs, and in ``power-3`` its slacks agree with the
+``release-1.1``. The clock report also gives each file's worst hold slack
+and the lead it needs, and in ``release-1.1`` its slacks agree with the
 sign-off run's to 0.1 ps.
 
 .. list-table::
@@ -784,61 +784,61 @@ sign-off run's to 0.1 ps.
      - Lead for zero slack (ps)
      - Lead needed (ps)
    * - 0
-     - 42.1
-     - 41.0
+     - 43.0
+     - 41.7
      - ``wdata_in[58]``
-     - 5.0
-     - 10.0
+     - 5.3
+     - 10.3
    * - 1
-     - 35.4
-     - 26.2
+     - 32.9
+     - 23.7
      - ``wdata_in[54]``
-     - 11.7
-     - 16.7
+     - 11.5
+     - 16.5
    * - 2
-     - 29.2
-     - 25.4
+     - 28.5
+     - 25.1
      - ``wdata_in[60]``
-     - 6.2
-     - 11.2
+     - 5.8
+     - 10.8
    * - 3
-     - 9.5
-     - 15.0
-     - ``wdata_in[57]``
-     - -4.1
-     - 0.9
+     - 10.9
+     - 15.4
+     - ``waddr_in[2]``
+     - -3.0
+     - 2.0
    * - 4
-     - 25.2
-     - 19.5
-     - ``waddr_in[2]``
-     - 7.5
-     - 12.5
+     - 30.0
+     - 24.4
+     - ``waddr_in[3]``
+     - 7.9
+     - 12.9
    * - 5
-     - 15.7
-     - 14.3
-     - ``waddr_in[2]``
-     - 2.7
-     - 7.7
-   * - 6
-     - 38.9
-     - 35.2
-     - ``wdata_in[47]``
-     - 7.0
-     - 12.0
-   * - 7
-     - 15.6
-     - 16.6
-     - ``ren_in``
-     - 0.6
+     - 13.6
+     - 8.9
+     - ``waddr_in[6]``
      - 5.6
+     - 10.6
+   * - 6
+     - 40.0
+     - 34.7
+     - ``wdata_in[38]``
+     - 8.6
+     - 13.6
+   * - 7
+     - 15.5
+     - 17.6
+     - ``ren_in``
+     - -0.5
+     - 4.5
 
-Bank 1 needs the most, 16.7 ps of its 35.4 ps lead. Bank 3 has the shortest
-lead, 9.5 ps, and holds with 15.0 ps, so it needs only 0.9 ps. The planned
+Bank 1 needs the most, 16.5 ps of its 32.9 ps lead. Bank 3 has the shortest
+lead, 10.9 ps, and holds with 15.4 ps, so it needs only 2.0 ps. The planned
 25 ps covers every bank of this run, and after routing bank 5 keeps the least
-lead beyond what it needs, 8.0 ps. The figures hold for this run's taps and
+lead beyond what it needs, 3.0 ps. The figures hold for this run's taps and
 placement only, because another tap changes the shared part of the tree, and
 they are worked out again from every routed run.
-Setup into the files at SS keeps at least 352 ps of slack, which a longer lead
+Setup into the files at SS keeps at least 387 ps of slack, which a longer lead
 can spend.
 
 Scan chains
@@ -876,7 +876,7 @@ goes to the nearest leaf whose step costs at most 4 ps, or else to the
 cheapest. Chain 7 keeps its flops and is walked alone in the same way. The
 chains are 5 to 9 mm long, against 4 to 6 mm when each chain kept the flops
 of its strip, and the hold buffers on scan inputs fall from 1,388 in release
-1.0.1 to 78 in run ``power-3``. The final chain list is
+1.0.1 to 76 in run ``release-1.1``. The final chain list is
 ``reports/4_1_scan_chains.txt``, which the shift check of the routed netlist
 reads.
 
@@ -889,12 +889,16 @@ TT in a session of its own, with that corner's Liberty alone, as the sign-off
 does, and it guards setup and hold at SS and FF. A swap is put back if it
 takes an endpoint below the smaller of its slack before recovery and its
 check's margin (25 ps for setup, 5 ps for hold), and no check may lose worst
-slack. TT is timed for the report only. Cells on clock nets, the clock gates
-and the register files keep their masters. The Vt shares are counted by
-instance without tap, fill and decap, and the slacks are the worst func
-slacks. Both columns come from the recovery stage's report of run
-``power-3``. Its sign-off agrees on setup at SS and on every hold slack, and
-finds 309.2 ps of setup at FF and 226.7 ps at TT.
+slack. A swap is also put back if it takes the slew at any pin over 315 ps,
+the kit's 320 ps limit less 5 ps, or a pin already over that before
+recovery above its slew then; the swap's cell is blamed when it sits on the
+pin's net or on a net into the net's driver. The sessions' slews equal the
+sign-off's, which checks every pin against 320 ps. TT is timed for the report
+only. Cells on clock nets, the clock gates and the register files keep their
+masters. The Vt shares are counted by instance without tap, fill and decap,
+and the slacks are the worst func slacks. Both columns come from the recovery
+stage's report of run ``release-1.1``, and its sign-off agrees with the after
+column to 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -905,30 +909,30 @@ finds 309.2 ps of setup at FF and 226.7 ps at TT.
      - After recovery
    * - SLVT
      - 20.0%
-     - 2.8%
+     - 3.1%
    * - LVT
      - 33.6%
-     - 13.3%
+     - 17.3%
    * - RVT
      - 46.4%
-     - 83.9%
+     - 79.7%
    * - Setup at SS (ps)
-     - 27.7
-     - 27.8
+     - 25.0
+     - 25.1
    * - Setup at FF (ps)
-     - 305.4
-     - 307.5
+     - 309.3
+     - 311.3
    * - Setup at TT (ps)
-     - 226.4
-     - 228.2
+     - 228.5
+     - 230.3
    * - Hold at SS (ps)
-     - 25.9
-     - 27.9
+     - 26.0
+     - 27.8
    * - Hold at FF (ps)
-     - 5.9
+     - 5.1
      - 8.4
    * - Hold at TT (ps)
-     - 14.4
+     - 14.6
      - 17.0
 
 Floorplan check
@@ -1131,7 +1135,7 @@ sends. No exclusion is used. The coverage and mutant checks run in CI
 from RTL freeze on.
 
 Every run of the bench also passes on the synthesized netlist and on the
-final netlist of run ``power-3``, from three random starts and from all
+final netlist of run ``release-1.1``, from three random starts and from all
 ones, in the sign-off tool's gate-level check. The final netlist also passes
 the scan shift check through all eight chains and the four-state run after
 reset.

@@ -374,6 +374,164 @@ to 5.34 mW with smaller buffers and 577 fewer cells, 714 dummy loads among
 them, and the hold buffers from 0.31 to 0.05 mW. Combinational logic grows
 by 0.36 mW, which the banks more than account for.
 
+Release 1.1
+-----------
+
+Run ``release-1.1``, final database of commit aa51f83, the same workload and
+method (``make power-split`` on the run's sign-off folder). Its placement
+differs from ``power-3``'s (``runs/release_1_1.rst``), and its Vt recovery
+holds the slew limit. Power in mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Group
+     - Cells
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+   * - Clock buffers and inverters
+     - 1,588
+     - 2.218
+     - 3.117
+     - 0.005
+     - 5.340
+   * - Clock gates
+     - 121
+     - 0.100
+     - 0.021
+     - 0.000
+     - 0.121
+   * - Register clock pins
+     - (12,487)
+     - 5.845
+     -
+     -
+     - 5.845
+   * - Registers, the rest
+     - 12,487
+     - 2.946
+     - 0.796
+     - 0.014
+     - 3.755
+   * - Combinational logic
+     - 39,893
+     - 1.801
+     - 3.173
+     - 0.029
+     - 5.003
+   * - Hold buffers
+     - 893
+     - 0.029
+     - 0.025
+     - 0.000
+     - 0.054
+   * - **Standard cells**
+     -
+     -
+     -
+     -
+     - **20.118**
+   * - Register files, Liberty
+     - 8
+     - 48.497
+     - 0.052
+     - 1.031
+     - 49.580
+   * - Register files, 3 mW each
+     -
+     -
+     -
+     -
+     - 24.000
+   * - **Total (the sign-off's power_mw)**
+     -
+     -
+     -
+     -
+     - **93.698**
+
+By unit, in mW, as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 14
+
+   * - Unit
+     - Cells
+     - Standard cells
+     - Clock
+     - Hold buffers
+   * - Banks (8)
+     - 15,077
+     - 8.185
+     - 4.581
+     - 0.030
+   * - Lanes (3)
+     - 15,248
+     - 4.214
+     - 1.820
+     - 0.009
+   * - Shared clock tree
+     - 587
+     - 1.282
+     - 1.243
+     - 0.000
+   * - Shot input
+     - 4,773
+     - 0.638
+     - 0.372
+     - 0.004
+   * - Crossbar
+     - 3,606
+     - 1.895
+     - 0.791
+     - 0.010
+   * - Registers
+     - 4,579
+     - 0.948
+     - 0.785
+     - 0.000
+   * - Eviction
+     - 3,852
+     - 0.979
+     - 0.452
+     - 0.000
+   * - Tile directory
+     - 3,551
+     - 0.801
+     - 0.591
+     - 0.000
+   * - Dispatch
+     - 1,436
+     - 0.485
+     - 0.365
+     - 0.000
+   * - Splitter
+     - 1,466
+     - 0.422
+     - 0.252
+     - 0.000
+   * - Arbiter
+     - 588
+     - 0.233
+     - 0.050
+     - 0.000
+   * - Ports and reset synchronizers
+     - 227
+     - 0.036
+     - 0.003
+     - 0.000
+
+The standard cells draw 19.0% less than in release 1.0.1 and 0.08 mW more
+than in ``power-3``: the registers 0.05 mW more, clock pins included, and
+combinational logic 0.02 mW. The run differs from ``power-3`` in placement
+and has 4.2 points fewer RVT cells, and the split does not tell the two
+causes apart. Combinational logic
+draws 0.38 mW more than in release 1.0.1, the banks' share as below.
+
 Combinational power in the banks
 --------------------------------
 

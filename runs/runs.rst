@@ -230,3 +230,36 @@ without the SRAMs.
      - 54,978
      - 8,942
      - ``power_3.rst``
+   * - views-1.1
+     - 39a6d36, clean clone, empty build folder
+     - Synthesis to GDS, views, the whole sign-off: 27 checks pass; ``rebuilt`` fails against ``power-3``'s views, ``electrical`` on 12 pins over the slew limit at SS after Vt recovery; every own check passes. Detailed placement mirrored 15,476 cells against ``power-3``'s 15,475
+     - +25.1
+     - 0
+     - +8.4
+     - 0
+     - 0 router markers, 0 DRC beyond stock
+     - 54,982
+     - 8,942
+     - ``release_1_1.rst``
+   * - views-1.1 twin
+     - 39a6d36, clean clone, empty build folder
+     - Stopped after global routing, every stage's database equal to ``views-1.1``'s byte for byte
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
+     - ``release_1_1.rst``
+   * - recover-slew
+     - views-1.1's build folder, from Vt recovery, with the slew rule
+     - Vt recovery to the views and the whole sign-off: SIGNOFF PASS with 30 checks once its own views were copied in; every own check passes; its views committed in aa51f83
+     - +25.1
+     - 0
+     - +8.4
+     - 0
+     - 0 router markers, 0 DRC beyond stock
+     - 54,982
+     - 8,942
+     - ``release_1_1.rst``
