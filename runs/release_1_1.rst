@@ -270,7 +270,22 @@ pins at TT is 46.8 ps against 60 ps, and the static drop 1.66% (11.6 mV) on
 Release run
 ~~~~~~~~~~~
 
-@RELEASERUN@
+``signoff run signoff/skiathos_ssa.toml --release -j 8 --out
+build/signoff-release`` on the same build folder, from the same clone moved on
+to commit 6ff749c (the renewed ``runs/signoff.csv`` committed), ran from
+17:58 to 18:13 UTC:
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS skiathos_ssa: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``frozen`` and ``faults`` have no entries, the kit has no antenna rules, and
+the block has no hardened level below it. The own checks were not run again
+in the release run; they ran in ``make signoff`` above. CI (``.ci/run`` on a
+clean clone of 6ff749c with an empty HOME) passed in 1,060 s beside it.
 
 Not checked
 -----------

@@ -263,3 +263,14 @@ without the SRAMs.
      - 54,982
      - 8,942
      - ``release_1_1.rst``
+   * - release-1.1
+     - aa51f83, clean clone, empty build folder
+     - Synthesis to GDS, Vt recovery, views, the whole sign-off: SIGNOFF PASS with 29 checks, ``rebuilt`` among them; every own check passes; ``--release`` on the same build at 6ff749c: SIGNOFF PASS with 30 checks
+     - +25.1
+     - 0
+     - +8.4
+     - 0
+     - 0 router markers, 0 DRC beyond stock
+     - 54,982
+     - 8,942
+     - ``release_1_1.rst``
