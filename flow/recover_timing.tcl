@@ -220,6 +220,83 @@ proc init_rule {setup_margin hold_margin} {
   return $lines
 }
 
+# Slew rule
+# A swap to a higher Vt weakens a driver and slows the edges on its net. Without a rule, recovery
+# moved the flops that drive two long nets to RVT and took their slew at SS 6 to 13 ps over the
+# 320 ps limit, which failed the sign-off's max slew check (run views-1.1). Every pin keeps its
+# slew at or under the rule's limit, or at or under its slew before recovery where that was higher.
+# The rule's limit stands on the design as an SDC limit, so the report lists every pin over it, or
+# over its own Liberty limit where that is lower.
+proc slew_over {} {
+  sta::with_output_to_variable text {
+    report_check_types -max_slew -violators
+  }
+  set over {}
+  set flagged 0
+  foreach line [split $text "\n"] {
+    if {[string first VIOLATED $line] < 0} {
+      continue
+    }
+    incr flagged
+    if {![regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)\s*$} $line -> pin limit slew slack]} {
+      error "slew_over: unparsed line of the slew report: $line"
+    }
+    if {![dict exists $over $pin] || $slew > [dict get $over $pin]} {
+      dict set over $pin $slew
+    }
+  }
+  if {$flagged != [dict size $over]} {
+    error "slew_over: $flagged violations in the slew report, [dict size $over] pins read"
+  }
+  return $over
+}
+
+# Pins over the rule and the worst of their slews
+proc slew_summary {over} {
+  set worst 0.0
+  dict for {pin slew} $over {
+    set worst [expr {max($worst, $slew)}]
+  }
+  return [list [dict size $over] $worst]
+}
+
+proc init_slew_rule {limit} {
+  set ::slew_rule_limit $limit
+  set_max_transition $limit [current_design]
+  set ::closed_slew [slew_over]
+  return [list [list $limit {*}[slew_summary $::closed_slew]]]
+}
+
+proc slew_figures {} {
+  return [list [slew_summary [slew_over]]]
+}
+
+# Cells that set the slew at a pin: every cell on its net, and every cell on the nets into the net's
+# drivers
+proc slew_cells {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1 || [$pin net] eq "NULL"} {
+    return ""
+  }
+  set dbnet [sta::sta_to_db_net [$pin net]]
+  set cells {}
+  foreach iterm [$dbnet getITerms] {
+    set inst [$iterm getInst]
+    dict set cells [$inst getName] 1
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      foreach input [$inst getITerms] {
+        set upstream [$input getNet]
+        if {[$input getIoType] eq "INPUT" && $upstream ne "NULL" && [$upstream getSigType] eq "SIGNAL"} {
+          foreach other [$upstream getITerms] {
+            dict set cells [[$other getInst] getName] 1
+          }
+        }
+      }
+    }
+  }
+  return $cells
+}
+
 proc violations {} {
   set ::failing {}
   set lines {}
@@ -257,83 +334,6 @@ proc violations {} {
 # clock pin loads its leaf. A hold path also blames every cell on its data nets, since a lighter pin
 # speeds up the driver, and so does a setup path that its own cells leave unexplained. A path from or to a port also blames the cells on the clock nets of the
 # register that the port budgets count from.
-# Slew rule
-# A swap to a higher Vt weakens a driver and slows the edges on its net. Without a rule, recovery
-# moved the flops that drive two long nets to RVT and took their slew at SS 6 to 13 ps over the
-# 320 ps limit, which failed the sign-off's max slew check (run views-1.1). Every pin keeps its
-# slew at or under the rule's limit, or at or under its slew before recovery where that was higher.
-# The rule's limit stands on the design as an SDC limit, so the report lists every pin over it, or
-# over its own Liberty limit where that is lower.
-proc slew_over {} {
-  sta::with_output_to_variable text {
-    report_check_types -max_slew -violators
-  }
-  set over {}
-  set flagged 0
-  foreach line [split $text "\n"] {
-    if {[string first VIOLATED $line] < 0} {
-      continue
-    }
-    incr flagged
-    if {![regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)\s*$} $line -> pin limit slew slack]} {
-      error "slew_over: unparsed line of the slew report: $line"
-    }
-    if {![dict exists $over $pin] || $slew > [dict get $over $pin]} {
-      dict set over $pin $slew
-    }
-  }
-  if {$flagged != [dict size $over]} {
-    error "slew_over: $flagged violations in the slew report, [dict size $over] pins read"
-  }
-  return $over
-}
-
-proc init_slew_rule {limit} {
-  set ::slew_rule_limit $limit
-  set_max_transition $limit [current_design]
-  set ::closed_slew [slew_over]
-  set worst 0.0
-  dict for {pin slew} $::closed_slew {
-    set worst [expr {max($worst, $slew)}]
-  }
-  return [list [list $limit [dict size $::closed_slew] $worst]]
-}
-
-proc slew_figures {} {
-  set over [slew_over]
-  set worst 0.0
-  dict for {pin slew} $over {
-    set worst [expr {max($worst, $slew)}]
-  }
-  return [list [list [dict size $over] $worst]]
-}
-
-# Cells that set the slew at a pin: every cell on its net, and every cell on the nets into the net's
-# drivers
-proc slew_cells {name} {
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] != 1 || [$pin net] eq "NULL"} {
-    return ""
-  }
-  set dbnet [sta::sta_to_db_net [$pin net]]
-  set cells {}
-  foreach iterm [$dbnet getITerms] {
-    set inst [$iterm getInst]
-    dict set cells [$inst getName] 1
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      foreach input [$inst getITerms] {
-        set upstream [$input getNet]
-        if {[$input getIoType] eq "INPUT" && $upstream ne "NULL" && [$upstream getSigType] eq "SIGNAL"} {
-          foreach other [$upstream getITerms] {
-            dict set cells [[$other getInst] getName] 1
-          }
-        }
-      }
-    }
-  }
-  return $cells
-}
-
 proc path_cells {path nets} {
   set cells {}
   foreach pin [$path pins] {

@@ -287,6 +287,16 @@ the block has no hardened level below it. The own checks were not run again
 in the release run; they ran in ``make signoff`` above. CI (``.ci/run`` on a
 clean clone of 6ff749c with an empty HOME) passed in 1,060 s beside it.
 
+After the release
+-----------------
+
+The slew procedures of ``flow/recover_timing.tcl`` were then moved ahead of
+the rule check that calls them, out of the middle of the blame section's
+comment, and their two copies of the worst-slew loop became one. The
+recovery stage, rerun with that file on the routed database of
+``views-1.1`` (the release run's, byte for byte), wrote the same database
+byte for byte and the same report apart from its times.
+
 Not checked
 -----------
 
