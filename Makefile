@@ -9,6 +9,8 @@ export TMPDIR := /tmp
 all: place
 
 -include flow/flow.mk
+-include eco/rf_clock_gate/rtl.mk
+-include eco/rf_clock_gate/eco.mk
 
 # Test command of the README: function checks, the flow through global
 # placement, the early sign-off run and the floorplan check. The function checks run beside the
@@ -20,6 +22,7 @@ ci:
 
 ci-function:
 	$(MAKE) --no-print-directory function JOBS=$(CI_FUNCTION_JOBS)
+	$(MAKE) --no-print-directory eco-bench JOBS=$(CI_FUNCTION_JOBS)
 
 ci-flow: four-state place early check-floorplan check-scan
 
@@ -29,21 +32,32 @@ function:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff-bench
 
+# The register file clock gate ECO's testbench runs on its patched copy of the RTL
+.PHONY: eco-bench
+eco-bench: eco-rtl
+	signoff run signoff/skiathos_ssa_eco1.toml --only lock,design,bench -j $(JOBS) --out build/eco/signoff-bench
+
 early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB) -j $(JOBS) --out build/signoff-early
 
 model:
 	$(MAKE) -C model model
 
-# Whole sign-off on the final database, then our own checks of it. Every step runs, and the target
-# fails if any of them failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Whole sign-off on the final database, then our own checks of it, then the same for the release 1.2
+# ECO on that database. Every step runs, and the target fails if any of them failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
+# The ECO's layout stages and synthesis run beside the base's sign-off, on their own threads, and
+# log to build/eco/make.log.
 signoff: final views
-	status=0; \
+	status=0; mkdir -p build/eco; \
+	{ $(MAKE) --no-print-directory eco eco-synth > build/eco/make.log 2>&1 & }; eco_build=$$!; \
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff-full || status=1; \
 	$(MAKE) --no-print-directory -k check-final || status=1; \
 	$(MAKE) --no-print-directory power-split || status=1; \
+	wait $$eco_build || { status=1; tail -20 build/eco/make.log; }; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 # Workload power of a sign-off run by group and unit (runs/power_split.rst)
