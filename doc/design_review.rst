@@ -213,3 +213,106 @@ below are what the review raised.
      - minor
      - Counts and sections renewed from the release 1.1 run.
      - Specification, clocking and floorplan sections
+
+Register file clock gates, release 1.2
+--------------------------------------
+
+Release 1.2 gates each register file's ``rclk`` and ``wclk`` with its own
+port's enable, as an engineering change on the release 1.1 database
+(specification, Register file clock gates). The changed plan, the RTL patch
+and the modules it patches were reviewed against the requirements by a reader
+who had no part in them, before the change was run on the full design. The
+reader worked each case below from the kit's Liberty tables and release 1.1's
+clock report after fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - The wrapper's ICGx1 driving a 25 fF file clock pin gives about 385 ps
+       of slew at SS and 237 ps at TT, over the kit's 320 ps limit and the
+       60 ps clock slew limit.
+     - serious
+     - The layout sizes both gates of each file to ICGx8DC, behind the
+       branch's BUFx12. The RTL keeps ``ssa_clock_gate``, and the
+       equivalence check takes the size as any other.
+     - Sign-off slew and clock slew checks and ``equiv`` on the ECO's
+       database; pin slews in the ECO's branch table
+   * - R4-2
+     - With ICGx1 the branch at FF would be 68 ps slower, more than any tap
+       within 50 um can give back, and every file would fail input hold at
+       FF by 30 to 62 ps.
+     - serious
+     - As R4-1. The ICGx8DC behind the BUFx12 adds about 11 ps at FF, and
+       the branch moves to an earlier tap.
+     - FF hold of every file input in the ECO's sign-off run and branch table
+   * - R4-3
+     - A tap higher in the tree keeps the arrival but shares less of the
+       clock path with the launching registers, which costs about 0.1 ps of
+       hold for every picosecond that the tap moves up.
+     - minor
+     - Taps are judged on the routed database's hold slack in each mode and
+       corner, and the repair stage mends any endpoint that fails.
+     - ECO timing sessions before and after, and the ECO's sign-off run
+   * - R4-4
+     - The lead is measured at ``rclk`` only, while the write inputs of
+       seven files are timed at ``wclk``, which now has its own gate.
+     - minor
+     - Arrival, lead and worst hold slack are reported for each pin, and
+       the tap is chosen on the later pin.
+     - The ECO's branch table
+   * - R4-5
+     - The ``scan_en`` case analysis holds 16 more SE pins, which widens it.
+     - minor
+     - The timing exceptions table gives the ECO's counts.
+     - Specification, Timing exceptions; the ECO's timing audit
+   * - R4-6
+     - The two gates of a file leave the core reset out of their enables,
+       against the rule that every gate's enable includes it (DR-7).
+     - minor
+     - The specification states the exception and its reason. A file holds
+       no reset state, and both enables are flip-flops that the core reset
+       clears.
+     - ``core_reset`` on the patched RTL and the ECO's netlists; the
+       four-state run on the ECO's netlist
+   * - R4-7
+     - A file gate's enable tied to 1 changes no port, since the macro still
+       checks its own enables, so the mutant survives every bench run.
+     - minor
+     - An equivalent mutant. The testbench is locked, so it is listed under
+       the ECO's kept mutants with that reason.
+     - The ECO configuration's mutant check
+   * - R4-8
+     - The power figures rest on the files' typical-only abstract view, with
+       no condition on the enables.
+     - minor
+     - The specification marks them as estimates, and the ECO has its own
+       power targets, measured by the same split on the workload's activity.
+     - The ECO's power split
+   * - R4-9
+     - The signed-off database holds fill, so with every other cell locked
+       the new gates would find no free site.
+     - minor
+     - The ECO starts from the recovered database before fill and fills
+       afterwards.
+     - The ECO's placement check, routed floorplan check and DRC
+   * - R4-10
+     - After the patch the wrapper's first line still said that both ports
+       run on ``clk``.
+     - minor
+     - The patch rewords it.
+     - None needed
+
+The cases that did not fail: the enable's setup at an early gate at SS (about
+300 ps to spare) and its hold at FF, glitches on the gated clock, the 128
+zeroing writes after the core reset and the first access after it, a core
+reset in mid-traffic, eviction's clear-reads and zero writes, the read data
+held between reads, a read and a write of one word on one edge, scan shift
+and the move from shift to capture, setup into the files and the read path
+into ``rd_q`` at SS.

@@ -841,6 +841,68 @@ they are worked out again from every routed run.
 Setup into the files at SS keeps at least 387 ps of slack, which a longer lead
 can spend.
 
+Register file clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 changes the register files' clocks as an engineering change on
+the signed-off release 1.1 database. The files' clock pins draw power on
+every rising and falling edge, whatever ``ren_in`` and ``wen_in`` are. By the
+files' abstract Liberty view, that pin power was about half of the block's
+sign-off power on the sustained workload in release 1.1
+(``runs/power_split.rst``), and the read and write enables are high in 39 to
+42% of the cycles there. The view is typical only and has no condition on
+the enables, so these figures, and the savings below, are estimates.
+
+Each file's ``rclk`` now comes from an ICG enabled by the read enable, the
+bank's ``x2_valid``, and its ``wclk`` from a second ICG enabled by the write
+enable, ``wr_q_valid``. Both gates are ``ssa_clock_gate`` instances in the
+register file wrapper, with SE on ``scan_en``, and the macro keeps its own
+enable pins, so a gated edge and a disabled access give the same result.
+The zeroing after reset writes through ``wr_q`` with ``wr_q_valid`` set, so
+each of its 128 writes gets its edge. An eviction read is a read like any
+other, and its clearing write sets ``wr_q_valid``. In ``scan_shift`` mode SE
+opens both gates. The files are outside the scan chains, and their enables
+come from chain flip-flops, so the shifted data may read and write them.
+
+These two gates are the exception to the rule that every gate's enable
+includes the core reset (DR-7). That rule lets a synchronous reset reach the
+flip-flops behind a gate. A file holds no reset state, and its enables are
+themselves cleared by the core reset, so the gates stay closed in reset.
+
+Both enables come from flip-flops on the ungated tree, and each gate's
+latch takes its enable while ``clk`` is low. The gate's clock arrives ahead
+of the registers, by the file's lead and the gate's own delay, so the enable
+must reach the gate that much earlier than a register's input. The path is
+one flip-flop and a short wire in the bank channel, and it keeps several
+hundred picoseconds at SS.
+
+The change is made on the recovered, routed database, before fill, and the
+rest of the layout stays where it is. In release 1.1 each file hangs on a
+BUFx12 of its own in the channel beside its clock pins, and the buffer's
+input taps the ungated tree. The two gates take that buffer's place and its
+tap, and each drives one pin. The wrapper's ICGx1 would drive a 25 fF clock
+pin with about 385 ps of slew at SS, over the kit's 320 ps limit, so the
+layout sizes both gates to ICGx8DC. Into one pin it is a little faster than
+the BUFx12 was into two, so the files' clock pins arrive at FF no later than
+in release 1.1, and each file's clock path leaves the tree where it did, so
+its hold check keeps the same shared path with its launching registers. The
+equivalence check takes the size as it takes any other.
+
+Since the read inputs (``ren_in``, ``raddr_in``) are timed at ``rclk`` and
+the write inputs (``wen_in``, ``waddr_in``, ``wdata_in``) at ``wclk``, which
+now have gates of their own, the lead and the worst hold slack are given for
+each pin. The ECO times every mode at each corner on its routed database,
+each in its own session as the sign-off does, and repairs only the endpoints
+that fail there.
+
+A first layout (run ``eco-1``) kept the BUFx12 and moved its input to an
+earlier net of the ungated tree, as the tree stage chooses taps. It failed
+in two ways. A tap higher in the tree shares less of the clock path with the
+launching registers, so the hold check loses pessimism removal, and bank 3
+missed hold at FF by 5.5 ps with its pins no later than before. The longer
+stubs on nets near the root also slowed their whole subtrees, and lane 0
+fell to 18.9 ps of setup at SS (``runs/eco_1.rst``).
+
 Scan chains
 ~~~~~~~~~~~
 
