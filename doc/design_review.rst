@@ -249,23 +249,27 @@ clock report after fill.
        within 50 um can give back, and every file would fail input hold at
        FF by 30 to 62 ps.
      - serious
-     - As R4-1. The ICGx8DC behind the BUFx12 adds about 11 ps at FF, and
-       the branch moves to an earlier tap.
+     - As R4-1. The ICGx8DC gates sit behind the branch's BUFx12, which
+       then drives two gate inputs in place of two pins, so the branch grows
+       by a few picoseconds and no tap moves. A file input whose hold slack
+       falls under the lead rule's 5.5 ps gets a delay cell.
      - FF hold of every file input in the ECO's sign-off run and branch table
    * - R4-3
      - A tap higher in the tree keeps the arrival but shares less of the
        clock path with the launching registers, which costs about 0.1 ps of
        hold for every picosecond that the tap moves up.
      - minor
-     - Taps are judged on the routed database's hold slack in each mode and
-       corner, and the repair stage mends any endpoint that fails.
-     - ECO timing sessions before and after, and the ECO's sign-off run
+     - No tap moves (R4-2), so each file's clock path leaves the tree where
+       it did. A first layout that moved taps was dropped for this reason.
+       The routed database is timed in each mode and corner, and the repair
+       stage mends any endpoint that fails.
+     - ECO timing sessions before and after, and the ECO's sign-off run;
+       ``runs/eco_1.rst``
    * - R4-4
      - The lead is measured at ``rclk`` only, while the write inputs of
        seven files are timed at ``wclk``, which now has its own gate.
      - minor
-     - Arrival, lead and worst hold slack are reported for each pin, and
-       the tap is chosen on the later pin.
+     - Arrival, lead and worst hold slack are reported for each pin.
      - The ECO's branch table
    * - R4-5
      - The ``scan_en`` case analysis holds 16 more SE pins, which widens it.

@@ -328,7 +328,10 @@ straight through. Clock gates are ICGx1 cells with SE on ``scan_en``, on the
 lane pipelines, the bank data stages, the eviction FIFO data, each entry of the
 record queue and each bank's X1 operation register in the crossbar. Every
 gate's enable includes the core reset, and valid bits and pointers stay on the
-free-running clock, so a synchronous reset always reaches them (DR-7).
+free-running clock, so a synchronous reset always reaches them (DR-7). Since
+release 1.2 each register file's two clock pins also have a gate each, with
+SE on ``scan_en`` and without the reset in their enables (Register file clock
+gates, below).
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
@@ -739,7 +742,8 @@ reached from ``clk`` through buffers only. The tap is chosen so that the
 fast-corner arrival at the SRAM's clock pins comes out about 25 ps ahead of
 the earliest register that launches into it. The SRAM thus leads its launching
 registers, which gives its inputs room for their 50 ps hold (DR-11). Each bank
-channel also keeps room for hold buffers.
+channel also keeps room for hold buffers. Since release 1.2 the BUFx12 drives
+the file's two clock gates, and each gate drives one clock pin.
 
 Trunks, the clock nets that drive no register, get double spacing on M4 to
 M7. The tree stage also gives them double width, which global routing
@@ -879,29 +883,29 @@ hundred picoseconds at SS.
 The change is made on the recovered, routed database, before fill, and the
 rest of the layout stays where it is. In release 1.1 each file hangs on a
 BUFx12 of its own in the channel beside its clock pins, and the buffer's
-input taps the ungated tree. The two gates take that buffer's place and its
-tap, and each drives one pin. The wrapper's ICGx1 would drive a 25 fF clock
-pin with about 385 ps of slew at SS, over the kit's 320 ps limit, so the
-layout sizes both gates to ICGx8DC. Into one pin it is a little faster than
-the BUFx12 was into two, so the files' clock pins arrive at FF no later than
-in release 1.1, and each file's clock path leaves the tree where it did, so
-its hold check keeps the same shared path with its launching registers. The
-equivalence check takes the size as it takes any other.
+input taps the ungated tree. The buffer and its tap stay, so no net of the
+tree changes, and the buffer now drives the file's two gates, which sit
+beside it, each driving one pin. The wrapper's ICGx1 would drive a 25 fF
+clock pin with about 385 ps of slew at SS, over the kit's 320 ps limit, so
+the layout sizes both gates to ICGx8DC. The gate adds its delay to the
+branch, less what the buffer gains by driving two gate inputs in place of two
+pins. The equivalence check takes the gate's size as it takes any other.
 
 Since the read inputs (``ren_in``, ``raddr_in``) are timed at ``rclk`` and
 the write inputs (``wen_in``, ``waddr_in``, ``wdata_in``) at ``wclk``, which
 now have gates of their own, the lead and the worst hold slack are given for
 each pin. The ECO times every mode at each corner on its routed database,
-each in its own session as the sign-off does, and repairs only the endpoints
-that fail there.
+each in its own session as the sign-off does, and repairs only what fails
+there. A file input whose hold slack stays positive but falls under the
+5.5 ps that the lead rule above keeps (5 ps of lead) gets a delay cell of its
+own, so that every file's lead still covers its hold.
 
-A first layout (run ``eco-1``) kept the BUFx12 and moved its input to an
-earlier net of the ungated tree, as the tree stage chooses taps. It failed
-in two ways. A tap higher in the tree shares less of the clock path with the
-launching registers, so the hold check loses pessimism removal, and bank 3
-missed hold at FF by 5.5 ps with its pins no later than before. The longer
-stubs on nets near the root also slowed their whole subtrees, and lane 0
-fell to 18.9 ps of setup at SS (``runs/eco_1.rst``).
+Three first layouts did otherwise (``runs/eco_1.rst``). Moving the branch
+to an earlier tap shares less of the clock path with the launching
+registers, so the hold check loses pessimism removal even at an equal
+arrival. Hanging the gates straight on the tap, in the buffer's place, left
+the weak leaf buffers to drive the stubs, so some files came out later, and
+routing the trunks again moved the clocks of every register below them.
 
 Scan chains
 ~~~~~~~~~~~

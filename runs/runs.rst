@@ -274,3 +274,47 @@ without the SRAMs.
      - 54,982
      - 8,942
      - ``release_1_1.rst``
+   * - eco-1
+     - 06a78e9, release 1.1's database rebuilt
+     - ECO insertion with re-tapped branches, routed clean; timing sessions ran on a SPEF that missed the new gates' nets, repair stopped
+     -
+     -
+     -
+     - 0
+     - 0 router markers
+     -
+     -
+     - ``eco_1.rst``
+   * - eco-2
+     - b067d94, as eco-1
+     - ECO insertion with the gates in the branch buffers' place, routed clean; timing sessions stopped on 111 routed drivers without parasitics
+     -
+     -
+     -
+     - 0
+     - 0 router markers
+     -
+     -
+     - ``eco_1.rst``
+   * - eco-3
+     - as eco-2, gates named at the top of the hierarchy
+     - Timing sessions after routing: 109 setup endpoints under 20 ps at SS, hold misses at FF and SS; repair stopped
+     - -3.7
+     - -27.1
+     - -7.4
+     - 0
+     - 0 router markers
+     -
+     -
+     - ``eco_1.rst``
+   * - eco-4
+     - gates behind the branch buffers, repair with the lead rule
+     - Insertion, repair (48 delay cells), fill, views and the ECO's sign-off: 29 checks passed, ``frozen`` (except names) and ``record`` (no row yet) failed; one file input at 5.1 ps of hold against the lead rule's 5.5 ps
+     - +25.1
+     - 0
+     - +5.1
+     - 0
+     - 0 router markers, 0 DRC beyond stock
+     - 55,046
+     - 8,956
+     - ``eco_1.rst``

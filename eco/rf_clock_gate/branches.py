@@ -24,6 +24,8 @@ def read_session(path):
             figures["slew"] = float(words[1])
         elif words[0] == "failing":
             figures["failing"].append(words[1:])
+        elif words[0] == "near":
+            figures.setdefault("near", []).append(words[1:])
         elif words[0] != "session":
             raise ValueError(f"{path}: unread line: {line}")
     for key in ("worst_max_ps", "worst_min_ps", "tns_max_ps", "tns_min_ps", "slew"):
@@ -83,6 +85,11 @@ def main():
     failing = [(session, *item) for session in SESSIONS for item in after[session]["failing"]]
     print(f"failing endpoints after the ECO: {len(failing)}")
     for item in failing:
+        print(" ".join(item))
+    short = [(session, *item) for session in SESSIONS for item in after[session].get("near", [])
+             if float(item[2]) < 5.0 * 1.105]
+    print(f"file inputs under the lead rule's 5.5 ps of hold slack after the ECO: {len(short)}")
+    for item in short:
         print(" ".join(item))
     return 0
 

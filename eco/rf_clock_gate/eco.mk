@@ -68,7 +68,7 @@ $(ECO_OUT)/%.spef: $(ECO_OUT)/%.odb $(ECO_SCRIPTS)/extract.tcl
 # Each mode at each corner is timed in a session of its own, on release 1.1's recovered database, on
 # the routed gates, whose failing endpoints the repair takes, and on the ECO's final database. The
 # table sets the first and last side by side.
-eco_timing = set -o pipefail; env ECO_MODE=$(word 1,$(subst _SS, SS,$(subst _FF, FF,$(1)))) \
+eco_timing = rm -f $(4); set -o pipefail; env ECO_MODE=$(word 1,$(subst _SS, SS,$(subst _FF, FF,$(1)))) \
   ECO_PROCESS=$(word 2,$(subst _SS, SS,$(subst _FF, FF,$(1)))) ECO_LIBERTY=$(FLOW_OUT)/liberty \
   ECO_ODB=$(2) ECO_SPEF=$(3) ECO_REPORT=$(4) openroad -no_init -no_splash -threads 2 -exit $(ECO_SCRIPTS)/timing.tcl \
   > $(ECO_LOGS)/$(notdir $(4:.txt=.log)) 2>&1; test -f $(4)
@@ -207,7 +207,7 @@ check-eco-power:
 
 # Sign-off of the ECO, then its own checks and its power split. Every step runs, and the target fails
 # if any of them failed.
-signoff-eco: eco-final eco-views
+signoff-eco: eco-final eco-views eco-synth
 	status=0; \
 	signoff run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/eco/signoff-full || status=1; \
 	$(MAKE) --no-print-directory -k check-eco-final check-eco-views || status=1; \

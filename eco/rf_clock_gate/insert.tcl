@@ -26,38 +26,39 @@ set_global_routing_layer_adjustment M4-M7 0.15
 global_route -start_incremental
 
 # Gates
-# The gates are the wrapper's two ssa_clock_gate instances under the names that synthesis of the
-# patched RTL gives them. In release 1.1 each file hangs on a BUFx12 of its own beside its clock pins,
-# whose input taps the ungated tree. The two gates take that buffer's place and its tap. ICGx1, as
-# the wrapper names it, would drive the 25 fF pin with 385 ps of slew at SS, so the gates are ICGx8DC,
-# which into one pin is a little faster at FF than the BUFx12 was into two. The files' clock pins thus
-# arrive no later than in release 1.1, and their clock paths leave the tree where they did.
+# The gates are the wrapper's two ssa_clock_gate instances. They stand at the top of the netlist's
+# hierarchy, named after their bank as the tree stage named the branch buffers, since OpenSTA and the
+# SPEF reader look for a name with a slash in the module of that path. In release 1.1 each file hangs
+# on a BUFx12 of its own beside its clock pins, whose input taps the ungated tree. The buffer and its
+# tap stay, so no net of the tree changes, and the buffer now drives the two gates. ICGx1, as the
+# wrapper names it, would drive the 25 fF pin with 385 ps of slew at SS, so the gates are ICGx8DC,
+# and the buffer, with two gate inputs in place of two pins, gives back part of their delay.
 set gates {}
 set changed_nets {}
 set report_lines {}
 foreach macro $macros {
   set name [$macro getName]
-  set wrapper [string range $name 0 end-[string length /u_macro]]
-  set bank_logic [string range $wrapper 0 end-[string length /u_sram]]
+  regexp {g_bank\\?\[(\d+)\\?\]} $name -> bank
+  set bank_logic [string range $name 0 end-[string length /u_sram/u_macro]]
   set branch_net [[$macro findITerm rclk] getNet]
   set branch_buffer [[$branch_net getFirstOutput] getInst]
   set tap [[$branch_buffer findITerm A] getNet]
   set scan_net [[[$block findInst $bank_logic/u_x2_gate/u_icg] findITerm SE] getNet]
   lassign [$branch_buffer getLocation] buffer_x buffer_y
-  lappend report_lines [format "branch %-36s tap %-24s buffer %s removed" $name [$tap getName] [$branch_buffer getName]]
-  lappend changed_nets $tap [[$macro findITerm ren_in] getNet] [[$macro findITerm wen_in] getNet] $scan_net
-  odb::dbInst_destroy $branch_buffer
-  odb::dbNet_destroy $branch_net
+  lappend report_lines [format "branch %-36s tap %-24s buffer %s" $name [$tap getName] [$branch_buffer getName]]
+  lappend changed_nets $branch_net [[$macro findITerm ren_in] getNet] [[$macro findITerm wen_in] getNet] $scan_net
 
-  # One gate a row above the buffer's place and one a row below, legalized next
+  # One gate a row above the buffer and one a row below, legalized next
   set step 0
-  foreach {port gate_name clock_name enable_pin} {rclk u_read_gate read_clk ren_in wclk u_write_gate write_clk wen_in} {
-    set gate [odb::dbInst_create $block $gate_master $wrapper/$gate_name/u_icg]
-    set gated_net [odb::dbNet_create $block $wrapper/$clock_name]
+  foreach {port side enable_pin} {rclk read ren_in wclk write wen_in} {
+    set gate [odb::dbInst_create $block $gate_master clkgate_sram_${bank}_$side]
+    set gated_net [odb::dbNet_create $block clknet_sram_${bank}_$side]
     $gated_net setSigType CLOCK
-    [$macro findITerm $port] connect $gated_net
+    set clock_pin [$macro findITerm $port]
+    $clock_pin disconnect
+    $clock_pin connect $gated_net
     [$gate findITerm GCLK] connect $gated_net
-    [$gate findITerm CLK] connect $tap
+    [$gate findITerm CLK] connect $branch_net
     [$gate findITerm ENA] connect [[$macro findITerm $enable_pin] getNet]
     [$gate findITerm SE] connect $scan_net
     set row [ord::microns_to_dbu 0.27]

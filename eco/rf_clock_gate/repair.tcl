@@ -9,16 +9,22 @@ set block [ord::get_db_block]
 
 # Failing endpoints of every mode and corner
 # Release 1.1 signed off with every hold slack positive and func setup at SS above 20 ps, so each
-# endpoint that the sessions list now is the change's doing.
+# endpoint that the sessions list now is the change's doing. A file input whose hold slack stays
+# positive but under the lead rule's 5.5 ps is mended too, with 3 ps to spare: in run eco-4 the
+# routing after the repair took an input that it had left above 5.5 ps down to 5.1 ps.
+set file_hold_floor [expr {5.0 * 1.105 + 3.0}]
 set hold_pins {}
 set setup_pins {}
 foreach session {func_SS func_FF scan_shift_SS scan_shift_FF} {
   set channel [open $eco_out/reports/7_1_timing.$session.txt]
   foreach line [split [read $channel] \n] {
-    if {[lindex $line 0] ne "failing"} {
+    if {[lindex $line 0] ni {failing near}} {
       continue
     }
-    lassign $line - side pin slack
+    lassign $line kind side pin slack
+    if {$kind eq "near" && $slack >= $file_hold_floor} {
+      continue
+    }
     if {$side eq "min"} {
       if {[dict exists $hold_pins $pin]} {
         set slack [expr {min($slack, [dict get $hold_pins $pin])}]
@@ -35,21 +41,34 @@ if {[llength $setup_pins]} {
 }
 
 # Hold
-# Each failing pin gets a delay cell of its own beside it, sized to the miss: HB1 gives about 10 ps
-# at FF and HB2 about 20.
-set added {}
+# Each failing pin gets a delay cell of its own beside it, sized to the miss: into a file pin HB1
+# gives about 18 ps at FF and HB2 about 26. The cells are named as hold repair names its buffers, so
+# that the reports count them as hold buffers, from 100000 on to keep clear of repair's numbers.
+# The tool puts each cell in its load's module and adds a number to the name, so the new cells are
+# found as the instances that were not there before.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before $inst 1
+}
+unset_dont_use [get_lib_cells HB*]
+set index 100000
 dict for {pin slack} $hold_pins {
-  set master [expr {$slack > -8.0 ? "HB1xp67_ASAP7_75t_R" : "HB2xp67_ASAP7_75t_R"}]
+  set master [expr {$slack > -10.0 ? "HB1xp67_ASAP7_75t_R" : "HB2xp67_ASAP7_75t_R"}]
   lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
-  set index [llength $added]
   insert_buffer -buffer_cell $master -load_pins [get_pins $pin] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name eco_hold$index -net_name eco_hold_net$index
-  lappend added [$block findInst eco_hold$index]
+    -buffer_name hold$index -net_name hold_net$index
+  incr index
+}
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before $inst]} {
+    lappend added $inst
+  }
 }
 
 set channel [open $eco_out/reports/7_2_repair.txt w]
 puts $channel "stage 7_2_repair"
-puts $channel "hold_pins_failing [dict size $hold_pins]"
+puts $channel "hold_pins_to_mend [dict size $hold_pins]"
 puts $channel "setup_pins_failing [llength $setup_pins]"
 puts $channel "hold_cells_added [llength $added]"
 dict for {pin slack} $hold_pins {

@@ -130,5 +130,16 @@ foreach {side floor} [list max $setup_floor min 0.0] {
       [get_property $path slack]]
   }
 }
+# File inputs near the lead rule
+# The specification keeps a file's lead 5 ps above the lead for zero hold slack, which takes 1.105
+# times that of slack, 5.5 ps. Every file input with a positive hold slack under 10 ps is listed.
+foreach macro $macros {
+  foreach pin [get_pins $macro/*_in*] {
+    set slack [get_property $pin slack_min]
+    if {$slack >= 0.0 && $slack < 10.0} {
+      puts $channel [format "near min %s %.1f" [get_full_name $pin] $slack]
+    }
+  }
+}
 close $channel
 file rename -force $report.part $report
