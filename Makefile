@@ -49,14 +49,15 @@ model:
 SIGNOFF_FLAGS ?=
 
 # The ECO's layout stages and synthesis run beside the base's sign-off, on their own threads, and
-# log to build/eco/make.log.
+# log to build/eco/make.log. The next make starts only once that one has ended, since both would
+# renew the same stage stamps.
 signoff: final views
 	status=0; mkdir -p build/eco; \
 	{ $(MAKE) --no-print-directory eco eco-synth > build/eco/make.log 2>&1 & }; eco_build=$$!; \
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff-full || status=1; \
+	wait $$eco_build || { status=1; tail -20 build/eco/make.log; }; \
 	$(MAKE) --no-print-directory -k check-final || status=1; \
 	$(MAKE) --no-print-directory power-split || status=1; \
-	wait $$eco_build || { status=1; tail -20 build/eco/make.log; }; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
