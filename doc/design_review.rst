@@ -235,9 +235,9 @@ clock report after fill.
      - Fix
      - Covered by
    * - R4-1
-     - The wrapper's ICGx1 driving a 25 fF file clock pin gives about 385 ps
-       of slew at SS and 237 ps at TT, over the kit's 320 ps limit and the
-       60 ps clock slew limit.
+     - The wrapper's ICGx1 driving a 25 fF file clock pin and its wire gives
+       about 385 ps of slew at SS and 237 ps at TT, over the kit's 320 ps
+       limit and the 60 ps clock slew limit.
      - serious
      - The layout sizes both gates of each file to ICGx8DC, behind the
        branch's BUFx12. The RTL keeps ``ssa_clock_gate``, and the
@@ -250,9 +250,10 @@ clock report after fill.
        FF by 30 to 62 ps.
      - serious
      - As R4-1. The ICGx8DC gates sit behind the branch's BUFx12, which
-       then drives two gate inputs in place of two pins, so the branch grows
-       by a few picoseconds and no tap moves. A file input whose hold slack
-       falls under the lead rule's 5.5 ps gets a delay cell.
+       then drives two gate inputs in place of two pins. No tap moves, and
+       the branch grows by 4.6 to 16.9 ps at FF. Each file input under
+       8.5 ps of hold slack, the lead rule's 5.5 ps and 3 ps for the routing
+       after the repair, gets a delay cell.
      - FF hold of every file input in the ECO's sign-off run and branch table
    * - R4-3
      - A tap higher in the tree keeps the arrival but shares less of the
@@ -267,7 +268,8 @@ clock report after fill.
        ``runs/eco_1.rst``
    * - R4-4
      - The lead is measured at ``rclk`` only, while the write inputs of
-       seven files are timed at ``wclk``, which now has its own gate.
+       every file are timed at ``wclk``, which now has a gate of its own. In
+       seven files the worst hold of release 1.1 was at a write input.
      - minor
      - Arrival, lead and worst hold slack are reported for each pin.
      - The ECO's branch table
@@ -289,8 +291,11 @@ clock report after fill.
      - A file gate's enable tied to 1 changes no port, since the macro still
        checks its own enables, so the mutant survives every bench run.
      - minor
-     - An equivalent mutant. The testbench is locked, so it is listed under
-       the ECO's kept mutants with that reason.
+     - An equivalent mutant, which the locked testbench cannot catch. The
+       change's draw picked the read gate's enable inverted and the write
+       gate's clock inverted, and the bench caught both, so no entry keeps
+       the gates' module out of the draw. Under another draw the mutant
+       would survive, and the README lists it.
      - The ECO configuration's mutant check
    * - R4-8
      - The power figures rest on the files' typical-only abstract view, with

@@ -7,11 +7,13 @@ instantiates it eight times, once for each group of beam-array rows. This page
 gives what the chip must provide around it and what it can expect at the
 block's edges.
 
-Measured figures come from run ``release-1.1``, one ``make signoff`` from a
-clean clone into an empty build folder at commit aa51f83, which signs off
-release 1.1. It builds the block from synthesis through routing and the Vt
-recovery stage, which times each mode and corner in a session of its own,
-then through fill, the views and the sign-off. Each table of measured
+Measured figures come from run ``release-1.2``, one ``make signoff`` from a
+clean clone into an empty build folder at commit e6c35cc, which signs off
+release 1.2. It builds release 1.1 from synthesis through routing and the Vt
+recovery stage, then makes release 1.2's engineering change on that recovered
+database: a clock gate on each register file's read and write clock, delay
+cells where the gates took hold from the files' inputs, then fill, the views
+and the sign-off. The hand-off views are the change's. Each table of measured
 figures names its run and where its figures were taken.
 
 Outline
@@ -66,7 +68,7 @@ between two layers, and pins on one layer are 0.768 um apart. Each pin is a
 rectangle of its layer's width (0.024 um on M4 and M5, 0.032 um on M6 and M7)
 that reaches 0.2 um into the block from the edge. Positions are pin centres
 along the edge. The table is read from the final DEF of run
-``release-1.1``.
+``release-1.2``, the same as release 1.1's, since the change keeps every pin.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +149,7 @@ on them. Every strap is 1.600 um wide, and the straps of each net are 10.8 um
 apart. Each ``VDD`` strap lies 3.2 um east of a ``VSS`` strap, and the
 easternmost ``VSS`` strap has no ``VDD`` strap beside it. The six easternmost
 straps of each net stop below the notch. The table is read from the final DEF
-of run ``release-1.1``.
+of run ``release-1.2``, whose grid is release 1.1's.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +187,7 @@ Grid layers
 M8 and M9 carry the block's mesh and nothing else. The core's M7 straps join
 M6 to it, and two M7 straps of each net over every register file take the
 file's current straight up to M8. The figures are those of the grid stage
-that built the grid of run ``release-1.1``.
+that built the grid of run ``release-1.2``.
 
 .. list-table::
    :header-rows: 1
@@ -238,29 +240,30 @@ gets what remains of the chip's limit after the block's 3% on each rail.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure, run ``release-1.1``, sign-off ``ir`` and ``power``
+   * - Figure, run ``release-1.2``, sign-off ``ir`` and ``power``
      - ``VDD``
      - ``VSS``
    * - Block's share of the limit
      - 3% (21 mV)
      - 3% (21 mV)
    * - Worst drop inside the block
-     - 1.46% (10.2 mV)
-     - 1.66% (11.6 mV)
+     - 0.83% (5.8 mV)
+     - 0.98% (6.9 mV)
    * - Where
-     - ``clkbuf_sram_2``, at (83.9, 110.4)
+     - ``clkbuf_leaf_10_clk``, at (82.8, 82.4)
      - ``clkbuf_sram_5``, at (146.1, 47.5)
    * - Power on the workload at TT
-     - 93.7 mW
-     - 93.7 mW
+     - 65.1 mW
+     - 65.1 mW
    * - Mean supply current
-     - 134 mA
-     - 134 mA
+     - 93 mA
+     - 93 mA
 
-Run ``release-1.1`` keeps both rails within the block's share. The worst drop on
-``VDD`` is at the clock buffer beside the register file of bank 2, in the
-upper leg. On ``VSS`` it is at the clock buffer beside the register file of
-bank 5, in the leg below the notch.
+Run ``release-1.2`` keeps both rails within the block's share. The worst drop on
+``VDD`` is at a leaf buffer of the clock tree in the upper leg, and on ``VSS``
+at the clock buffer beside the register file of bank 5, in the leg below the
+notch. With the register files' clocks gated, the block draws 28.6 mW less
+than in release 1.1, and the worst drop fell from 1.66% to 0.98%.
 
 Clocks
 ------
@@ -289,7 +292,8 @@ Arrivals run from the clock pin to the register clock pins on the rising
 edge. The earliest is an early arrival and the latest a late one, with 5% OCV
 on both. The mean is the one that the port budgets count from. For ``clk`` the
 earliest arrival is a register file's, whose branches are hung early on
-purpose. The figures are from run ``release-1.1``. The means are the
+purpose and, since release 1.2, pass a clock gate. The figures are from run
+``release-1.2``. The means are the
 sign-off's, and the earliest and latest arrivals come from the flow's clock
 report after fill, which loads no typical corner.
 
@@ -304,24 +308,24 @@ report after fill, which loads no typical corner.
      - Latest (ps)
    * - ``clk``
      - SS
-     - 321.2
-     - 188.3
-     - 389.8
+     - 321.3
+     - 204.4
+     - 390.1
    * - ``clk``
      - TT
-     - 232.8
+     - 232.9
      -
      -
    * - ``clk``
      - FF
-     - 182.5
-     - 106.2
-     - 219.8
+     - 182.6
+     - 116.6
+     - 220.0
    * - ``apb_pclk``
      - SS
      - 120.1
      - 107.7
-     - 133.0
+     - 132.9
    * - ``apb_pclk``
      - TT
      - 86.6
@@ -342,7 +346,7 @@ are each a register ANDed with the synchronized reset, and the reset
 synchronizer counts among their registers. ``m_axis_tile_tready`` and the APB
 ports pass logic on the way to and from theirs. The ranges are midway between
 early and late arrival, from a timing session a corner on the final database
-of run ``release-1.1`` with the fill stage's parasitics
+of run ``release-1.2`` with the fill stage's parasitics
 (``scripts/port_figures.tcl``), whose worst slacks equal the sign-off's.
 
 .. list-table::
@@ -357,23 +361,23 @@ of run ``release-1.1`` with the fill stage's parasitics
    * - Shot input
      - 65
      - ``clk``
-     - 316.8 to 336.3
-     - 183.5 to 198.8
+     - 316.8 to 336.6
+     - 183.5 to 199.0
    * - ``s_axis_shot_tready``
      - 2
      - ``clk``
-     - 316.8 to 322.3
+     - 316.8 to 322.4
      - 183.5 to 185.8
    * - Tile output
      - 148
      - ``clk``
-     - 306.8 to 328.3
-     - 177.0 to 187.9
+     - 307.1 to 328.4
+     - 177.1 to 187.9
    * - ``m_axis_tile_tready``
      - 20
      - ``clk``
-     - 304.8 to 316.8
-     - 175.2 to 182.0
+     - 305.1 to 316.8
+     - 175.3 to 182.1
    * - APB input
      - 352
      - ``apb_pclk``
@@ -386,10 +390,10 @@ of run ``release-1.1`` with the fill stage's parasitics
      - 66.5 to 69.7
 
 The sign-off holds every port register within 5% of the period of the mean
-arrival, 44.4 ps for ``clk``. In functional mode run ``release-1.1`` has
-them within 16.4 ps at SS, 15.8 ps at TT and 16.3 ps at FF.
+arrival, 44.4 ps for ``clk``. In functional mode run ``release-1.2`` has
+them within 16.3 ps at SS, 15.9 ps at TT and 16.4 ps at FF.
 ``m_axis_tile_tready`` also enables the clock gate of the output FIFO, whose
-clock arrives at 204.3 ps at SS and 117.1 ps at FF.
+clock arrives at 204.3 ps at SS and 117.2 ps at FF.
 
 Resets
 ------
@@ -497,31 +501,31 @@ clock from the pin.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Slack left, run ``release-1.1``, ``scripts/port_figures.tcl``
+   * - Slack left, run ``release-1.2``, ``scripts/port_figures.tcl``
      - Setup at SS (ps)
      - Hold at FF (ps)
    * - Shot input
-     - 135.5
-     - 13.5
+     - 136.0
+     - 12.3
    * - ``s_axis_shot_tready``
-     - 183.1
-     - 74.9
+     - 182.8
+     - 76.1
    * - Tile output
-     - 198.1
-     - 47.9
+     - 197.9
+     - 49.1
    * - ``m_axis_tile_tready``
-     - 96.1
-     - 30.2
+     - 96.3
+     - 28.9
    * - APB input
      - 4,830.2
-     - 15.6
+     - 15.7
    * - APB output
      - 5,275.4
      - 50.3
 
-``m_axis_tile_tready`` keeps the least setup slack, 96.1 ps at the enable of
+``m_axis_tile_tready`` keeps the least setup slack, 96.3 ps at the enable of
 the output FIFO's clock gate. Its worst path to a register ends at the
-FIFO's occupancy count, with 107.4 ps in the session and in the sign-off.
+FIFO's occupancy count, with 107.8 ps in the session.
 
 Test
 ----
@@ -531,7 +535,7 @@ at 1. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The clock tree
 stage stitches the core's flip-flops again in one walk over all the clock
 leaves and cuts the walk into chains 0 to 6 of balanced length, and chain 7
 is walked alone. The table is read from the chain list of the clock tree
-stage of run ``release-1.1``, which holds the final order.
+stage of run ``release-1.2``, which holds the final order, since the change keeps the chains.
 
 .. list-table::
    :header-rows: 1
@@ -561,9 +565,11 @@ and capture is not a timed mode.
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/flow/views`` from the
-final database, and ``make check-views`` checks them. Each view names the
-flow script that wrote it in its first line.
+The hand-off views of release 1.2 are the change's. ``make eco-views``
+writes them into ``build/eco/flow/views`` from the change's final database
+with the base flow's view scripts, and ``make check-eco-views`` checks them.
+``make views`` still writes release 1.1's into ``build/flow/views``. Each view
+names the flow script that wrote it in its first line.
 
 .. list-table::
    :header-rows: 1

@@ -329,9 +329,9 @@ lane pipelines, the bank data stages, the eviction FIFO data, each entry of the
 record queue and each bank's X1 operation register in the crossbar. Every
 gate's enable includes the core reset, and valid bits and pointers stay on the
 free-running clock, so a synchronous reset always reaches them (DR-7). Since
-release 1.2 each register file's two clock pins also have a gate each, with
-SE on ``scan_en`` and without the reset in their enables (Register file clock
-gates, below).
+release 1.2 each register file's two clock pins also have a gate each, an
+ICGx8DC in the layout, with SE on ``scan_en`` and without the reset in their
+enables (Register file clock gates, below).
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
@@ -342,10 +342,11 @@ and ``apb_pclk`` to one period of the clock that they enter, with
 ``set_false_path -hold``. Neither mode has a multicycle path, a minimum delay,
 a disabled arc or a clock group. Clock groups would remove the bounds on the
 crossings, so a path between the two clocks that no exception names stays
-timed and fails. The endpoint counts are those of the sign-off run of
-``release-1.1``, for each exception alone, and a bound covers the same
-endpoints as the hold cut that goes with it. The pins that a case analysis
-holds were counted on the final database of the same run.
+timed and fails. The endpoint counts are those of the sign-off runs of
+``release-1.1`` and ``release-1.2``, which agree, for each exception alone, and
+a bound covers the same endpoints as the hold cut that goes with it. The pins
+that a case analysis holds were counted on the final database of
+``release-1.2``.
 
 .. list-table::
    :header-rows: 1
@@ -362,10 +363,10 @@ holds were counted on the final database of the same run.
        the eight ``scan_out`` ports and selects the bypass of both reset
        synchronizers
    * - ``set_case_analysis`` on ``scan_en``
-     - 0, 12,604 pins
-     - 1, 12,604 pins
-     - Shift enable, on the SE pins of the 12,483 scan flip-flops and the 121
-       clock gates
+     - 0, 12,620 pins
+     - 1, 12,620 pins
+     - Shift enable, on the SE pins of the 12,483 scan flip-flops and the 137
+       clock gates, 16 of them on the register files' clocks
    * - ``set_false_path -setup`` from ``scan_in[*]``
      - 8 endpoints
      - none
@@ -417,8 +418,11 @@ give 3,174 of them, almost all in scan shift, the held registers of the
 crossings 876, the synchronizers' first stages 24 and the scan inputs 8.
 Counted once, the exceptions cover 239 endpoints in ``func`` and 1,806 in
 ``scan_shift``. The run timed 51,831 endpoints, 25,908 in ``func`` and 25,923
-in ``scan_shift``. It records the endpoints of each exception in its timing
-audit, and an exception that widens shows in its record check.
+in ``scan_shift``. The change of release 1.2 adds the 16 gates' enable
+checks in each mode, so its sign-off run times 51,863 endpoints with the same
+29 exceptions and 4,082 excepted endpoints. Each run records the endpoints of
+each exception in its timing audit, and an exception that widens shows in its
+record check.
 
 Floorplan
 ---------
@@ -756,94 +760,108 @@ port budgets count from the registers' mean clock arrival.
 Register file lead after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In run ``release-1.1`` the tree stage left the files 8.7 to 45.7 ps ahead
-of their earliest launching registers, and after routing and Vt recovery they
-led by 10.9 to 43.0 ps. Routing took the most from bank 1, whose lead fell
-from 38.8 to 32.9 ps. Hold at FF still passed on every input of every file.
-The lead that a file needs follows from its worst hold slack.
+A file's lead is how far its clock pin's early arrival at FF comes ahead of
+the earliest register that launches into it. A branch that becomes d ps
+slower moves the file's early clock arrival, on which the lead is measured,
+by 0.95d, and its late arrival, which the hold check uses, by 1.05d. A lead
+cut by x therefore costs 1.105x of slack, and a file with lead L and worst
+input hold slack S keeps its hold down to a lead of L - S / 1.105. We add
+5 ps to that for the lead that a file needs. The check already holds the 8 ps
+hold uncertainty, 5% OCV on the clock and data paths and the pessimism
+removal on their shared tree, but the derates scale delays and not the
+file's 50 ps hold, which comes from a view at typical only. The 5 ps are a
+tenth of it. A file's lead covers its hold when it is at least the lead
+needed, which is to say when its worst input hold slack is at least 5.5 ps.
 
-A branch that becomes d ps slower moves the file's early clock arrival, on
-which the lead is measured, by 0.95d, and its late arrival, which the hold
-check uses, by 1.05d. A lead cut by x therefore costs 1.105x of slack, and a
-file with lead L and worst input hold slack S keeps its hold down to a lead
-of L - S / 1.105. We add 5 ps to that. The check already holds the 8 ps hold
-uncertainty, 5% OCV on the clock and data paths and the pessimism removal on
-their shared tree, but the derates scale delays and not the file's 50 ps
-hold, which comes from a view at typical only. The 5 ps are a tenth of it.
-
-The leads are at FF, from the flow's clock report after fill, and the slacks
-are from the FF hold check of the sign-off run, both of run
-``release-1.1``. The clock report also gives each file's worst hold slack
-and the lead it needs, and in ``release-1.1`` its slacks agree with the
-sign-off run's to 0.1 ps.
+Since release 1.2 the read inputs (``ren_in``, ``raddr_in``) are timed at
+``rclk`` and the write inputs (``wen_in``, ``waddr_in``, ``wdata_in``) at
+``wclk``, and each pin has a gate of its own, so the lead is given for each
+pin. The clock gates made the files' pins 4.6 to 16.9 ps later at FF than in
+release 1.1, and the leads shorter, and 80 file inputs got a delay cell in
+the ECO's repair stage, which gives one to every file input under 8.5 ps of
+hold slack. The figures are those of run ``release-1.2``, from the ECO's
+timing sessions at FF on the final database, one mode and corner a session
+as the sign-off times them. In every bank the worst hold slack is at a
+``wclk`` input.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 14 18 20 18 20
+   :widths: 8 13 13 16 18 16 16
 
    * - Bank
-     - Lead (ps)
+     - ``rclk`` lead (ps)
+     - ``wclk`` lead (ps)
      - Worst hold slack (ps)
      - At pin
-     - Lead for zero slack (ps)
-     - Lead needed (ps)
+     - ``wclk`` lead needed (ps)
+     - Delay cells
    * - 0
-     - 43.0
-     - 41.7
+     - 38.4
+     - 39.6
+     - 33.9
      - ``wdata_in[58]``
-     - 5.3
-     - 10.3
+     - 13.9
+     - 0
    * - 1
-     - 32.9
-     - 23.7
+     - 38.5
+     - 27.8
+     - 16.8
      - ``wdata_in[54]``
-     - 11.5
-     - 16.5
-   * - 2
-     - 28.5
-     - 25.1
-     - ``wdata_in[60]``
-     - 5.8
-     - 10.8
-   * - 3
-     - 10.9
-     - 15.4
-     - ``waddr_in[2]``
-     - -3.0
-     - 2.0
-   * - 4
-     - 30.0
-     - 24.4
-     - ``waddr_in[3]``
-     - 7.9
-     - 12.9
-   * - 5
-     - 13.6
-     - 8.9
-     - ``waddr_in[6]``
-     - 5.6
-     - 10.6
-   * - 6
-     - 40.0
-     - 34.7
-     - ``wdata_in[38]``
-     - 8.6
-     - 13.6
-   * - 7
-     - 15.5
      - 17.6
-     - ``ren_in``
-     - -0.5
-     - 4.5
+     - 0
+   * - 2
+     - 20.8
+     - 22.0
+     - 14.5
+     - ``wdata_in[60]``
+     - 13.9
+     - 0
+   * - 3
+     - 6.0
+     - 4.3
+     - 9.5
+     - ``waddr_in[4]``
+     - 0.7
+     - 4
+   * - 4
+     - 24.5
+     - 17.0
+     - 9.8
+     - ``waddr_in[4]``
+     - 13.1
+     - 2
+   * - 5
+     - -2.4
+     - 1.4
+     - 7.5
+     - ``wdata_in[14]``
+     - -0.4
+     - 50
+   * - 6
+     - 49.6
+     - 30.6
+     - 20.9
+     - ``wdata_in[47]``
+     - 16.7
+     - 0
+   * - 7
+     - 2.1
+     - 13.7
+     - 8.2
+     - ``wdata_in[61]``
+     - 11.3
+     - 24
 
-Bank 1 needs the most, 16.5 ps of its 32.9 ps lead. Bank 3 has the shortest
-lead, 10.9 ps, and holds with 15.4 ps, so it needs only 2.0 ps. The planned
-25 ps covers every bank of this run, and after routing bank 5 keeps the least
-lead beyond what it needs, 3.0 ps. The figures hold for this run's taps and
-placement only, because another tap changes the shared part of the tree, and
-they are worked out again from every routed run.
-Setup into the files at SS keeps at least 387 ps of slack, which a longer lead
-can spend.
+Bank 5 has the shortest margin: its ``wclk`` lead of 1.4 ps is 1.8 ps more
+than it needs, against 3.0 ps in release 1.1. Bank 5's ``rclk`` now arrives
+2.4 ps after its earliest launching register, and its read inputs still hold
+with 20.0 ps, because their paths are longer. Setup into the files at SS
+keeps at least 396 ps of slack, the read path into ``rd_q`` at least 534 ps,
+and the gates' enables at least 333 ps of setup at SS and 79 ps of hold at
+FF. The figures hold for this run's placement and routing only, and are
+worked out again from every routed run (``eco/rf_clock_gate/branches.py``
+sets release 1.1's recovered database and the change's final database side
+by side).
 
 Register file clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -855,18 +873,19 @@ files' abstract Liberty view, that pin power was about half of the block's
 sign-off power on the sustained workload in release 1.1
 (``runs/power_split.rst``), and the read and write enables are high in 39 to
 42% of the cycles there. The view is typical only and has no condition on
-the enables, so these figures, and the savings below, are estimates.
+the enables. These figures, and the savings below, are therefore estimates.
 
 Each file's ``rclk`` now comes from an ICG enabled by the read enable, the
 bank's ``x2_valid``, and its ``wclk`` from a second ICG enabled by the write
 enable, ``wr_q_valid``. Both gates are ``ssa_clock_gate`` instances in the
-register file wrapper, with SE on ``scan_en``, and the macro keeps its own
-enable pins, so a gated edge and a disabled access give the same result.
+register file wrapper, with SE on ``scan_en``. The macro keeps its enable
+pins, and a gated edge and a disabled access give the same result.
 The zeroing after reset writes through ``wr_q`` with ``wr_q_valid`` set, so
 each of its 128 writes gets its edge. An eviction read is a read like any
 other, and its clearing write sets ``wr_q_valid``. In ``scan_shift`` mode SE
 opens both gates. The files are outside the scan chains, and their enables
-come from chain flip-flops, so the shifted data may read and write them.
+come from chain flip-flops. The shifted data may therefore read and write
+them.
 
 These two gates are the exception to the rule that every gate's enable
 includes the core reset (DR-7). That rule lets a synchronous reset reach the
@@ -875,37 +894,42 @@ themselves cleared by the core reset, so the gates stay closed in reset.
 
 Both enables come from flip-flops on the ungated tree, and each gate's
 latch takes its enable while ``clk`` is low. The gate's clock arrives ahead
-of the registers, by the file's lead and the gate's own delay, so the enable
+of the registers, by the file's lead and the gate's delay, and the enable
 must reach the gate that much earlier than a register's input. The path is
 one flip-flop and a short wire in the bank channel, and it keeps several
 hundred picoseconds at SS.
 
 The change is made on the recovered, routed database, before fill, and the
 rest of the layout stays where it is. In release 1.1 each file hangs on a
-BUFx12 of its own in the channel beside its clock pins, and the buffer's
-input taps the ungated tree. The buffer and its tap stay, so no net of the
-tree changes, and the buffer now drives the file's two gates, which sit
-beside it, each driving one pin. The wrapper's ICGx1 would drive a 25 fF
-clock pin with about 385 ps of slew at SS, over the kit's 320 ps limit, so
-the layout sizes both gates to ICGx8DC. The gate adds its delay to the
+BUFx12 in the channel beside its clock pins, and the buffer's input taps
+the ungated tree. The buffer and its tap stay, and no net of the tree
+changes. The buffer now drives the file's two gates, which sit beside it,
+each driving one pin. The wrapper's ICGx1 would drive a 25 fF clock pin and
+its wire with about 385 ps of slew at SS, over the kit's 320 ps limit. The
+layout therefore sizes both gates to ICGx8DC. The gate adds its delay to the
 branch, less what the buffer gains by driving two gate inputs in place of two
 pins. The equivalence check takes the gate's size as it takes any other.
 
-Since the read inputs (``ren_in``, ``raddr_in``) are timed at ``rclk`` and
-the write inputs (``wen_in``, ``waddr_in``, ``wdata_in``) at ``wclk``, which
-now have gates of their own, the lead and the worst hold slack are given for
-each pin. The ECO times every mode at each corner on its routed database,
-each in its own session as the sign-off does, and repairs only what fails
-there. A file input whose hold slack stays positive but falls under the
-5.5 ps that the lead rule above keeps (5 ps of lead) gets a delay cell of its
-own, so that every file's lead still covers its hold.
+The gates take hold from the files' inputs. The ECO times each mode at SS
+and FF on its routed database, one session a mode and corner as the sign-off
+does, and gives a delay cell to each file input under 8.5 ps of hold slack.
+That is the lead rule's 5.5 ps (Register file lead after routing) and 3 ps
+for the routing after the repair, which can move the inputs that it leaves
+alone. Any other failing endpoint stops the stage.
 
-Three first layouts did otherwise (``runs/eco_1.rst``). Moving the branch
+Earlier layouts did otherwise (``runs/eco_1.rst``). Moving the branch
 to an earlier tap shares less of the clock path with the launching
 registers, so the hold check loses pessimism removal even at an equal
 arrival. Hanging the gates straight on the tap, in the buffer's place, left
-the weak leaf buffers to drive the stubs, so some files came out later, and
-routing the trunks again moved the clocks of every register below them.
+the weak leaf buffers to drive the stubs, and some files came out later.
+Routing the trunks again also moved the clocks of the registers below them.
+
+On the sustained workload of run ``release-1.2``, the files' Liberty power
+fell from 49.58 mW in release 1.1 to 20.95 mW and the block's sign-off power
+from 93.70 mW to 65.06 mW, both estimates on the files' abstract view. The
+standard cells draw 20.11 mW, as before. The 16 gates' 0.15 mW is made up by
+the branch buffers, which now drive two gate inputs in place of two pins
+(``runs/power_split.rst``).
 
 Scan chains
 ~~~~~~~~~~~

@@ -4,7 +4,7 @@ Runs eco-1 to eco-4: first layouts of the register file gates
 Runs ``eco-1`` to ``eco-4`` are the first layouts of the release 1.2
 engineering change (specification, Register file clock gates), each made by
 ``make eco-timing`` on release 1.1's recovered, routed database, the database
-of run ``release-1.1`` rebuilt. In both, the other cells were locked while the
+of run ``release-1.1`` rebuilt. In each, the other cells were locked while the
 16 ICGx8DC gates were legalized, and only the nets whose pins changed lost
 their wires before incremental global and detailed routing on eight threads.
 Only the last reached fill.
@@ -45,12 +45,11 @@ gates nor the nets on their pins, and the sessions timed those nets without
 wires. They had no check for that yet. Equal arrivals at ``rclk`` and
 ``wclk`` of every file, to 0.1 ps, were the visible sign.
 
-The re-tap was dropped anyway, for two reasons that the review of the change
-(design review, rows R4-2 and R4-3) had given. A tap higher in the tree
+The re-tap was dropped anyway, for two reasons. A tap higher in the tree
 shares less of the clock path with the launching registers, so the hold check
-loses pessimism removal even at an equal arrival. And the long stubs that
-banks 0 and 1 took to ``clknet_2_1__leaf_clk``, two levels below the root,
-load that net's whole subtree. The model also missed: it put bank 6, which
+loses pessimism removal even at an equal arrival (design review, row R4-3).
+And the long stubs that banks 0 and 1 took to ``clknet_2_1__leaf_clk``, two
+levels below the root, load that net's whole subtree. The model also missed: it put bank 6, which
 kept its tap, 12.6 ps later than release 1.1, and 2 and 3 later by 3.3 and
 1.7 ps.
 
@@ -111,7 +110,7 @@ Run ``eco-4`` keeps the branch buffer and its tap, so no net of the tree is
 routed again. The buffer drives the two gates, each beside it, and each gate
 drives one pin. The gates add their delay, less what the buffer gains by
 driving two gate inputs in place of two 25 fF pins, and where the channel was
-full the legalizer put them up to 16 um away. The pins came out 4.6 to
+full the legalizer put them up to 17 um from their buffer. The pins came out 4.6 to
 17.0 ps later at FF than in release 1.1, and setup and SS hold were as in
 release 1.1:
 
@@ -126,10 +125,15 @@ release 1.1:
 
 The repair stage gave a delay cell to each of the 48 file inputs under the
 lead rule's 5.5 ps of hold slack (HB1, or HB2 under -10 ps), legalized them
-with every other cell locked and routed again. After fill every endpoint
+with the other cells locked and routed again. Its first run stopped at the
+placement check (DPL-0033, 48 cells off the site grid): the tool puts each
+new cell in its load's module and adds a number to the name, so the stage
+did not find the cells under the names it had given, and locked them with
+the rest. The stage now takes the new cells to be those that were not there
+before. After fill every endpoint
 passed, setup at SS at +25.1 ps and hold at FF at +5.1 ps, but that worst
-hold was a bank 5 input that the repair had left above 5.5 ps and whose net
-the routing after the repair had moved. The ECO's sign-off of this database
+hold was a bank 5 input that the repair had left alone at 5.8 ps or more and
+that the routing after the repair took down to 5.1 ps. The ECO's sign-off of this database
 passed 29 checks. ``frozen`` failed on its exception list, which named the
 removed buffers of ``eco-2`` and not the files whose clock pins had moved,
 and ``record`` had no row yet.

@@ -532,6 +532,170 @@ and has 4.2 points fewer RVT cells, and the split does not tell the two
 causes apart. Combinational logic
 draws 0.38 mW more than in release 1.0.1, the banks' share as below.
 
+Release 1.2
+-----------
+
+Run ``release-1.2``, the final database of release 1.2's engineering change
+on release 1.1 (commit e6c35cc), the same workload and method, with
+``make power-split`` on the change's sign-off folder. Each register file's
+clock pins now pass a gate of their own, and 80 delay cells sit on file
+inputs. Power in mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Group
+     - Cells
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+   * - Clock buffers and inverters
+     - 1,588
+     - 2.219
+     - 2.957
+     - 0.005
+     - 5.182
+   * - Clock gates
+     - 137
+     - 0.150
+     - 0.115
+     - 0.000
+     - 0.266
+   * - Register clock pins
+     - (12,487)
+     - 5.845
+     -
+     -
+     - 5.845
+   * - Registers, the rest
+     - 12,487
+     - 2.946
+     - 0.796
+     - 0.014
+     - 3.756
+   * - Combinational logic
+     - 39,893
+     - 1.801
+     - 3.158
+     - 0.029
+     - 4.988
+   * - Hold buffers
+     - 973
+     - 0.032
+     - 0.045
+     - 0.000
+     - 0.077
+   * - **Standard cells**
+     -
+     -
+     -
+     -
+     - **20.113**
+   * - Register files, Liberty
+     - 8
+     - 19.868
+     - 0.052
+     - 1.031
+     - 20.951
+   * - Register files, 3 mW each
+     -
+     -
+     -
+     -
+     - 24.000
+   * - **Total (the sign-off's power_mw)**
+     -
+     -
+     -
+     -
+     - **65.064**
+
+By unit, in mW, as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 14
+
+   * - Unit
+     - Cells
+     - Standard cells
+     - Clock
+     - Hold buffers
+   * - Banks (8)
+     - 15,173
+     - 8.180
+     - 4.567
+     - 0.053
+   * - Lanes (3)
+     - 15,248
+     - 4.214
+     - 1.820
+     - 0.009
+   * - Shared clock tree
+     - 587
+     - 1.282
+     - 1.243
+     - 0.000
+   * - Shot input
+     - 4,773
+     - 0.638
+     - 0.372
+     - 0.004
+   * - Crossbar
+     - 3,606
+     - 1.895
+     - 0.791
+     - 0.010
+   * - Registers
+     - 4,579
+     - 0.948
+     - 0.785
+     - 0.000
+   * - Eviction
+     - 3,852
+     - 0.980
+     - 0.452
+     - 0.000
+   * - Tile directory
+     - 3,551
+     - 0.801
+     - 0.591
+     - 0.000
+   * - Dispatch
+     - 1,436
+     - 0.485
+     - 0.365
+     - 0.000
+   * - Splitter
+     - 1,466
+     - 0.422
+     - 0.252
+     - 0.000
+   * - Arbiter
+     - 588
+     - 0.233
+     - 0.050
+     - 0.000
+   * - Ports and reset synchronizers
+     - 227
+     - 0.036
+     - 0.003
+     - 0.000
+
+
+The register files' Liberty power falls from 49.580 to 20.951 mW, 57.7% less,
+because their clock pins now toggle only in cycles with an access: the read
+and write enables are high in 39 to 42% of the workload's cycles, and each
+file's leakage and data pins are as before. The sign-off's total falls by
+28.6 mW, 30.6%. The standard cells draw 20.113 mW against 20.118 mW: the 16
+gates add 0.145 mW to the clock gates' group, and the clock buffers draw
+0.158 mW less, since each branch buffer now drives two gate inputs in place
+of two 25 fF pins. The 80 delay
+cells add 0.023 mW. The register files' figures are estimates, because their
+view is abstract and typical only.
+
 Combinational power in the banks
 --------------------------------
 

@@ -318,3 +318,14 @@ without the SRAMs.
      - 55,046
      - 8,956
      - ``eco_1.rst``
+   * - eco-5
+     - b11c996, eco-4's build folder from the repair
+     - Repair (80 delay cells), fill, views and the ECO's sign-off: 30 checks passed, ``record`` failed (no row yet); every own check of the ECO passes; its views committed in b11c996
+     - +25.1
+     - 0
+     - +7.5
+     - 0
+     - 0 router markers, 0 DRC beyond stock
+     - 55,078
+     - 8,958
+     - ``eco_1.rst``
