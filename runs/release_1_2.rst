@@ -5,7 +5,7 @@ Release 1.2 is an engineering change on release 1.1: a clock gate on each
 register file's read clock and one on its write clock (specification,
 Register file clock gates). It is signed off by run ``release-1.2``, one
 ``make signoff JOBS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of commit
-e6c35cc with an empty build folder, from ⟦start⟧ to ⟦end⟧ UTC (⟦seconds⟧ s).
+e6c35cc with an empty build folder, from 22:34 to 00:35 UTC (7,256 s).
 The run builds release 1.1 from synthesis to its views and signs it off with
 the base configuration, then makes the change on release 1.1's recovered,
 routed database, writes its views and signs it off with the change's own
@@ -14,7 +14,36 @@ configuration.
 Verdicts
 --------
 
-⟦verdicts⟧
+The base configuration gave SIGNOFF PASS with 29 checks passed and frozen,
+antenna, levels, faults and record not applicable (``--record`` renewed the
+record). Every stage's database of the base was equal to run ``release-1.1``'s
+byte for byte, and so were its LEF, Liberty and netlist views. The change's
+configuration gave SIGNOFF PASS with 30 checks passed, among them
+``frozen``, ``equiv``, ``rtl``, ``gatesim`` on the patched RTL's netlists and
+``rebuilt`` on the committed views, with antenna, levels, faults and record
+not applicable:
+
+::
+
+    SIGNOFF PASS skiathos_ssa: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS skiathos_ssa_eco1: 30 passed; not applicable: antenna, levels, faults, record
+    register_file_mw 20.951 max 24.8 pass
+    standard_cell_mw 20.113 max 20.6 pass
+    standard_cell_leakage_uw 34.515 max 34.9 pass
+
+Every own check passed on both databases: the shift check through the eight
+chains, the four-state run after reset, the Vt mix, the routed floorplan
+check and the views check, and the change's power and leakage targets, which
+release 1.1's power split fails as it must (49.580 mW of register file
+power). The run's databases, reports and views of the change were equal to
+run ``eco-5``'s, the layout that the release commit holds (the DEF, the
+netlist and the views byte for byte). With the renewed ``runs/signoff.csv`` committed (da45caf), ``signoff run
+--release`` on the change's configuration on the same build, from 00:37 to
+00:48 UTC, gave SIGNOFF PASS with 31 checks passed, ``record`` among them:
+
+::
+
+    SIGNOFF PASS skiathos_ssa_eco1: 31 passed; not applicable: antenna, levels, faults
 
 The change
 ----------
@@ -40,7 +69,7 @@ before fill:
      - 16 ICGx8DC gates behind the eight branch buffers, legalized with the
        other cells locked. The 48 nets whose pins changed lose their wires,
        and global and detailed routing run incrementally on eight threads
-     - ⟦t71⟧
+     - 1,029
    * - Timing sessions
      - each mode at SS and FF in an OpenROAD of its own on the extracted
        database, as the sign-off times it
@@ -48,10 +77,10 @@ before fill:
    * - ``7_2_repair``
      - a delay cell on each of the 80 file inputs under 8.5 ps of hold
        slack, legalized with every other cell locked, routed again
-     - ⟦t72⟧
+     - 889
    * - ``7_3_fill``
      - fill, final database, DEF, netlist, extraction, reports, drop
-     - ⟦t73⟧
+     - 188
 
 From the insertion stage's and the repair stage's logs:
 
@@ -213,7 +242,37 @@ before and after, and the gates' enables:
      - 464.4
      - 79.3
 
-⟦power and size⟧
+Power and size
+--------------
+
+By the same power split on each configuration's sign-off folder
+(``runs/power_split.rst``), in mW on the sustained workload:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Group
+     - Release 1.1
+     - Release 1.2
+   * - Register files, Liberty
+     - 49.580
+     - 20.951
+   * - Standard cells
+     - 20.118
+     - 20.113
+   * - Sign-off power
+     - 93.698
+     - 65.064
+
+The sign-off's ``frozen`` check against release 1.1's recovered database
+gives the size of the change: 96 cells added (the 16 gates and 80 delay
+cells), none removed, resized or moved, and 485 nets rerouted. Ports, pins,
+pin order, outline, placement and clock tree are unchanged apart from the
+gates and the files' clock pins, which the exception list names. Setup at SS
+stays at +25.1 ps, hold at SS at +27.8 ps and hold at FF falls from +8.4 to
++7.5 ps, at a bank 5 write input. The Vt mix is 3.1% SLVT and 79.7% RVT, and
+the standard cells' TT leakage 34.5 uW, against 34.4 uW.
 
 Not checked
 -----------

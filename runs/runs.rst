@@ -329,3 +329,14 @@ without the SRAMs.
      - 55,078
      - 8,958
      - ``eco_1.rst``
+   * - release-1.2
+     - e6c35cc, clean clone, empty build folder
+     - Release 1.1 rebuilt byte for byte and signed off (SIGNOFF PASS, 29 checks), then the change on its recovered database, its views and its sign-off: SIGNOFF PASS with 30 checks; every own check passes on both databases; ``--release`` on the change at da45caf: SIGNOFF PASS with 31 checks
+     - +25.1
+     - 0
+     - +7.5
+     - 0
+     - 0 router markers, 0 DRC beyond stock
+     - 55,078
+     - 8,958
+     - ``release_1_2.rst``

@@ -21,17 +21,19 @@ along the notch's inner edge, where the tile output pins are.
 
 **Status: release 1.2, an engineering change on release 1.1, signed off.**
 One `make signoff JOBS=8 SIGNOFF_FLAGS=--record` from a clean clone of commit
-e6c35cc into an empty build folder (run `release-1.2`, ⟦start⟧ to ⟦end⟧ UTC,
-⟦seconds⟧ s) rebuilds release 1.1 and then the change on its database. The
-base configuration gives SIGNOFF PASS with ⟦base checks⟧ checks, `rebuilt`
-among them, so `make` still rebuilds release 1.1's database and views
-exactly. The change's configuration (`signoff/skiathos_ssa_eco1.toml`)
-gives SIGNOFF PASS with ⟦eco checks⟧ checks, `frozen`, `equiv`, `rtl` and
+e6c35cc into an empty build folder (run `release-1.2`, 22:34 to 00:35 UTC,
+7,256 s) rebuilds release 1.1 and then the change on its database. The
+base configuration gives SIGNOFF PASS with 29 checks, `rebuilt`
+among them. Every stage's database of the base came out equal to run
+`release-1.1`'s byte for byte, and so did its LEF, Liberty and netlist views,
+so `make` still rebuilds release 1.1 exactly. The change's configuration (`signoff/skiathos_ssa_eco1.toml`)
+gives SIGNOFF PASS with 30 checks, `frozen`, `equiv`, `rtl` and
 `rebuilt` among them, and the project's checks pass on both databases: the shift
 check through all eight chains, the four-state run after reset, the floorplan
 check, the Vt mix with TT leakage, the views check and the change's power
 targets. With the renewed `runs/signoff.csv` committed, `signoff run
---release` on the change's configuration gives ⟦release verdict⟧
+--release` on the change's configuration gives SIGNOFF PASS with 31
+checks passed, `record` among them
 (`runs/release_1_2.rst`).
 
 Release 1.2 gates the clock pins of the eight register files. By their
@@ -67,7 +69,7 @@ the files' inputs with 80 delay cells, and the last stage fills
 | Vt mix SLVT, LVT, RVT | 3.1%, 17.3%, 79.7% | 3.1%, 17.3%, 79.7% |
 | Standard-cell TT leakage | 34.4 uW | 34.5 uW |
 | Cell area, placed cells | 8,942.4 um2, 54,982 | 8,958.3 um2, 55,078 |
-| Change: cells added, removed, resized, moved; nets rerouted | | 96 added (16 gates, 80 delay cells), 0 removed, 0 resized, 0 moved; 485 nets rerouted |
+| Size of the change, from `frozen` | | 96 added (16 gates, 80 delay cells), none removed, resized or moved, 485 nets rerouted |
 | Throughput, sustained workload | 0.923 | 0.923 |
 
 Power is the sign-off's own figure on the sustained workload at TT, split by
@@ -84,10 +86,10 @@ of the change is recorded:
 | Register files' Liberty power on the workload at most 24.8 mW | 20.951 mW |
 | Sign-off power at most 70 mW | 65.064 mW |
 | Standard-cell power on the workload at most 20.6 mW | 20.113 mW |
-| Every check of the change's configuration passes; func setup at SS at least +20 ps, TNS 0, hold positive at SS and FF; the base configuration passes | SIGNOFF PASS for both; +25.1 ps; TNS 0; hold +27.8 ps at SS, +7.5 ps at FF |
+| Every check of the change's configuration passes; func setup at SS at least +20 ps, TNS 0, hold positive at SS and FF; the base configuration passes | SIGNOFF PASS for both, +25.1 ps, TNS 0, hold +27.8 ps at SS and +7.5 ps at FF |
 | SLVT at most 28%, RVT at least 35%, TT leakage at most 34.9 uW | 3.1%, 79.7%, 34.5 uW |
 | Throughput at least 0.7 | 0.923 |
-| Size of the change, from `frozen` | 96 added (16 gates, 80 delay cells), 0 removed, 0 resized, 0 moved; 485 nets rerouted |
+| Size of the change, from `frozen` | 96 added (16 gates, 80 delay cells), none removed, resized or moved, 485 nets rerouted |
 
 Open and unchecked:
 
@@ -119,7 +121,10 @@ Open and unchecked:
 - Run `power-3`'s mirroring could not be repeated, and the cause was not
   found (`runs/release_1_1.rst`). Every later run repeated exactly.
 - The flow's own repair stages and the fill stage's report still time both
-  corners in one session; only the sign-off's figures are quoted.
+  corners in one session. Only the sign-off's figures are quoted.
+- The change's fill stage is a copy of the base's with other file names, and
+  its timing sessions load the libraries as the recovery's do, since the
+  base flow stays as it was in release 1.1.
 - The recovery stage runs two router checks of about 18 GB each; two copies
   of the stage at once were stopped by the out-of-memory killer on 47 GB.
 - The netlist with physical cells was not compared with the layout.
@@ -173,7 +178,7 @@ power views are abstract and typical only.
 | Throughput, sustained workload | at least 0.7 updated words per lane cycle | 0.923 | bench `+test=workload` | `release-1.2` (e6c35cc) |
 | Cells | about 50,000 placed; LANES 3 to 5 | 52,534 synthesized, 55,078 placed with LANES = 3 (973 hold buffers, 80 of them on register file inputs) | signoff `size`, `placement` | `release-1.2` (e6c35cc) |
 | Outline | fixed at RTL freeze: 192.456 x 128.520 um bounding box | 24,734.45 um2 | signoff `goals` | `release-1.2` (e6c35cc) |
-| Starting utilization | 54%, SRAMs and halos excluded | 53.3% at the floorplan; 56.2% after routing | floorplan check | at the floorplan, CI at ⟦ci commit⟧; after routing, `release-1.2` (e6c35cc) |
+| Starting utilization | 54%, SRAMs and halos excluded | 53.3% at the floorplan; 56.2% after routing | floorplan check | at the floorplan, CI at 6a86fb9; after routing, `release-1.2` (e6c35cc) |
 | Scan | 8 chains, 0 to 6 core (balanced), 7 APB | 1,710 / 1,709 / 515 flops, cut from one walk over the clock leaves; the shift check passes on the routed netlist | `make check-eco-final` | `release-1.2` (e6c35cc) |
 | Routing | signals on M1 to M7, power on M8 and M9 | signals on M2 to M7, 0 router markers, 0 DRC beyond the stock markers, LVS clean | signoff `routing`, `drc`, `lvs` | `release-1.2` (e6c35cc) |
 | Static IR drop | 3% per rail at TT, 3 mW per SRAM | 0.98% (6.9 mV), the worse rail | signoff `ir` | `release-1.2` (e6c35cc) |
@@ -223,7 +228,8 @@ and the lock, design and bench checks of the change's configuration on its
 patched RTL, beside the flow: the four-state reset run, the flow through
 detailed placement and the scan stitch, `signoff run --early` on the stitched
 database, the floorplan check and the scan shift check. On a clean clone of
-⟦ci commit⟧ with an empty HOME it took ⟦ci seconds⟧ s, most of it the flow
+6a86fb9 (the code of the release commit) with an empty HOME it took 837 s,
+beside the release run, most of it the flow
 through placement. Other targets:
 
 | Target | What it does |
@@ -246,5 +252,7 @@ through placement. Other targets:
 `build/` may be a link to a folder elsewhere. Each stage is redone when the
 content of its inputs changes. Detailed routing takes 14 threads
 (`FLOW_ROUTE_THREADS`), global placement and global routing eight, and the
-other stages four (`FLOW_THREADS`). A whole run from an empty build folder to
-the sign-off verdict took 100 minutes on 15 cores (run `release-1.1`).
+other stages four (`FLOW_THREADS`). The change's insertion and repair route
+on eight (`ECO_ROUTE_THREADS`). A whole `make signoff` from an empty build
+folder, with the change built beside the base's sign-off, took 121 minutes on
+15 cores (run `release-1.2`).
