@@ -915,7 +915,9 @@ and FF on its routed database, one session a mode and corner as the sign-off
 does, and gives a delay cell to each file input under 8.5 ps of hold slack.
 That is the lead rule's 5.5 ps (Register file lead after routing) and 3 ps
 for the routing after the repair, which can move the inputs that it leaves
-alone. Any other failing endpoint stops the stage.
+alone. Any other endpoint that misses hold gets a delay cell as well, and one
+that misses setup stops the stage. In release 1.2 only file inputs needed
+one.
 
 Earlier layouts did otherwise (``runs/eco_1.rst``). Moving the branch
 to an earlier tap shares less of the clock path with the launching

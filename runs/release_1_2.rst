@@ -8,7 +8,7 @@ Register file clock gates). It is signed off by run ``release-1.2``, one
 e6c35cc with an empty build folder, from 22:34 to 00:35 UTC (7,256 s).
 The run builds release 1.1 from synthesis to its views and signs it off with
 the base configuration, then makes the change on release 1.1's recovered,
-routed database, writes its views and signs it off with the change's own
+routed database, writes its views and signs it off with the change's
 configuration.
 
 Verdicts
@@ -31,13 +31,17 @@ not applicable:
     standard_cell_mw 20.113 max 20.6 pass
     standard_cell_leakage_uw 34.515 max 34.9 pass
 
-Every own check passed on both databases: the shift check through the eight
-chains, the four-state run after reset, the Vt mix, the routed floorplan
-check and the views check, and the change's power and leakage targets, which
-release 1.1's power split fails as it must (49.580 mW of register file
-power). The run's databases, reports and views of the change were equal to
-run ``eco-5``'s, the layout that the release commit holds (the DEF, the
-netlist and the views byte for byte). With the renewed ``runs/signoff.csv`` committed (da45caf), ``signoff run
+The project's checks passed on both databases: the shift check through the
+eight chains, the four-state run after reset, the Vt mix, the routed
+floorplan check, the views check, and the change's power and leakage
+targets, which release 1.1's power split fails as it must (49.580 mW of
+register file power). The change's final DEF and netlist, its LEF and
+Liberty views, its branch table, power split and sign-off figures were equal
+to those of run ``eco-5``, whose views the release commit holds, byte for
+byte apart from run times. Its database files differ from ``eco-5``'s in
+their bytes, although the DEFs written from them are equal.
+
+With the renewed ``runs/signoff.csv`` committed (da45caf), ``signoff run
 --release`` on the change's configuration on the same build, from 00:37 to
 00:48 UTC, gave SIGNOFF PASS with 31 checks passed, ``record`` among them:
 
