@@ -425,10 +425,14 @@ alone, at any time and in either order.
      - ``s_axis_shot_tready`` and ``m_axis_tile_tvalid`` fall at once. All
        tiles are dropped, and a tile in flight ends without ``tlast``. After
        the release the banks write zero for 128 ``clk`` cycles, and
-       ``s_axis_shot_tready`` rises after that. The counters and the stripe
-       parity return to 0, and the APB registers keep their values. APB
-       accesses to core registers end with ``apb_pslverr`` from
-       the assertion until a few tens of nanoseconds after the release
+       ``s_axis_shot_tready`` rises on the 131st ``clk`` edge after ``rst_n``
+       rises, or on the 132nd if the release comes too close to the first edge
+       for the synchronizer. The counters and the stripe parity return to 0,
+       and the APB registers keep their values. APB accesses to core
+       registers end with ``apb_pslverr`` while STATUS.CORE_RESET is 1. At
+       the rated clocks it is set at most 21 ns after the assertion and
+       cleared at most 23 ns after the release, or 54 ns after the assertion
+       if that is later
    * - ``apb_presetn`` alone
      - The staging and committed configuration return to their reset values.
        The core keeps its counters and the stripe in progress, and takes the
@@ -438,12 +442,11 @@ alone, at any time and in either order.
      - The write may or may not have landed
 
 Either reset freezes the link between the two clock domains, and the link
-restarts only after each side has seen the other freeze, a few tens of
-nanoseconds after the later release. The core takes its configuration over
-that link before it processes its first record, so the first record waits
-at the head of the shot queue until both resets have ended and both clocks
-run. At power-up the chip asserts both resets with both clocks running,
-releases them in either order, and starts APB accesses in the first
+restarts only after each side has seen the other freeze. The core takes its
+configuration over that link before it processes its first record, so the first
+record waits at the head of the shot queue until both resets have ended and
+both clocks run. At power-up the chip asserts both resets with both clocks
+running, releases them in either order, and starts APB accesses in the first
 ``apb_pclk`` cycle after ``apb_presetn`` rises. Shot records are sent once
 ``s_axis_shot_tready`` is high.
 

@@ -166,9 +166,11 @@ The following shots are counted and dropped:
    * - a piece for a column that a marker of this stripe has closed
      - PIECES_LATE (once per piece)
 
-Every accepted shot record, dropped or not, adds 1 to SHOTS. Markers are not
-counted. A shot that is both empty and of an unused pass counts as empty only.
-Counters lag their events by a cycle or two.
+Every shot record, dropped or not, adds 1 to SHOTS as it leaves the input
+queue, which holds up to 17 accepted records, so while the shot stream is
+stalled SHOTS can trail the accepted shot records by up to 17. Markers are not
+counted. A shot that meets more than one of the first three cases counts only
+in the first of them. Counters lag their events by a cycle or two.
 
 Column markers and stripes
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -275,9 +277,9 @@ stripe has been split, so a stripe runs on one complete set.
    * - 0x034
      - STATUS
      - RO
-     - 0
+     - PENDING 0
      - [0] PENDING: the core has not yet taken the committed set. [1]
-       CORE_RESET: the core is in reset.
+       CORE_RESET: the core is in reset. ``apb_presetn`` does not clear it.
    * - 0x100 + 4n
      - counters
      - RO, core
@@ -290,17 +292,30 @@ stripe has been split, so a stripe runs on one complete set.
      - 0
      - [0] DIR_OVERFLOW, sticky until ``rst_n``
 
-Reads of staging registers return the staging value. Writes to read-only
-registers end with pslverr, and a COMMIT write with bit 0 at 0 does nothing.
-Address bits 1:0 are ignored. Registers marked "core" are read from the core
-clock domain. Such an access takes about three wait states while the value
-crosses. It ends at once with pslverr and read data 0 while STATUS.CORE_RESET
-is 1, which lasts from the assertion of ``rst_n`` until a few tens of
-nanoseconds after its release, while the handshake restarts on both sides.
+Reads of staging registers return the staging value. Bits outside the fields
+are ignored on writes and read as 0. Writes to read-only registers end with
+pslverr, and a COMMIT write with bit 0 at 0 does nothing. Address bits 1:0 are
+ignored.
 
 PIECES counts pieces given a slot. WORDS counts word updates granted to the
 banks. TILES counts tiles whose last beat was taken (end packets are not
 counted). STALLS counts core cycles in which a piece waited for a free slot.
+
+Registers not marked "core" answer without wait states, except that an access
+that starts in the ``apb_pclk`` cycle in which ``apb_presetn`` rises, or in the
+next one, can take up to two. Registers marked "core" are read from the core
+clock domain. Such an access takes three wait states while the value crosses.
+It takes up to six if it starts in the ``apb_pclk`` cycle in which
+``apb_presetn`` rises or in the two after it, or in the first cycle after
+STATUS.CORE_RESET falls. A slower ``clk``, which must still be faster than
+``apb_pclk``, adds up to three.
+
+A core access ends at once with pslverr and read data 0 while
+STATUS.CORE_RESET is 1. At the rated clocks, CORE_RESET is set at most 21 ns
+after the assertion of ``rst_n`` and cleared at most 23 ns after its release,
+or 54 ns after the assertion if that is later. A core read in progress when
+``rst_n`` is asserted, or started before STATUS.CORE_RESET rises, ends either
+with pslverr and read data 0 or with a value from before the reset.
 
 Resets
 ------
@@ -315,11 +330,13 @@ Resets
      - The pipeline is emptied and all tiles are dropped. A tile in flight ends
        without ``tlast``, so the formatter must take ``rst_n`` too. The banks
        write zero to every word for 128 cycles, and ``s_axis_shot_tready``
-       rises after that. The counters return to 0 and the stripe parity to 0.
-       The APB registers keep their values, and the core takes the committed
-       set again before its first record. While the core is in reset,
-       ``s_axis_shot_tready`` and ``m_axis_tile_tvalid`` are low, and APB
-       accesses to core registers end with pslverr.
+       rises on the 131st ``clk`` edge after ``rst_n`` rises, or on the 132nd
+       if the release comes too close to the first edge for the synchronizer.
+       The counters return to 0 and the stripe parity to 0. The APB registers
+       keep their values, and the core takes the committed set again before
+       its first record. While the core is in reset, ``s_axis_shot_tready``
+       and ``m_axis_tile_tvalid`` are low. APB accesses to core registers end
+       with pslverr while STATUS.CORE_RESET is 1.
    * - ``apb_presetn`` alone
      - The staging and committed sets return to their reset values, and the
        core takes the defaults from its next stripe unless software commits

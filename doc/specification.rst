@@ -72,7 +72,9 @@ a flip-flop that rises only while the 16-entry queue has room for the beat in
 the pin register and one more. Behind the queue, a head register feeds the
 offset stage, which adds the pass offset to the corner and drops empty shots
 and shots of unused passes. The offset stage's output register is the
-splitter's input.
+splitter's input. The pin register and the queue together never hold more than
+16 records, so with the head register up to 17 accepted records wait ahead of
+the offset stage, which is where SHOTS counts them.
 
 The core's copy of the configuration is renewed at the first record after
 ``rst_n`` or after a stripe_end has left the offset stage. A pull-needed flag
@@ -174,7 +176,8 @@ gated, so it holds its last value while ``ret_valid`` is low.
 
 After ``rst_n`` each bank writes zero to all 128 words through ``wr_q``, which
 takes 128 cycles. ``s_axis_shot_tready`` rises only after every bank has
-finished.
+finished. With the reset synchronizer's two edges and the input's ready
+flip-flop, that is the 131st ``clk`` edge after ``rst_n`` rises.
 
 Arbitration
 -----------
@@ -300,9 +303,33 @@ freezes while its own reset or the other side's synchronized reset status is
 set, and resets its toggles only while the other side is frozen too. The core
 side holds its frozen state after ``rst_n`` until it has seen the APB side
 freeze, and the APB side follows the core's status one cycle late. Both restart
-at zero together, a few tens of nanoseconds after the later reset ends. This
-needs ``clk`` to be the faster clock, so that the core freezes within one
-``apb_pclk`` cycle.
+at zero together. This needs ``clk`` to be the faster clock, so that the core
+freezes within one ``apb_pclk`` cycle.
+
+The bounds in the interface follow from these steps. STATUS.CORE_RESET is the
+core's frozen state seen through a two-flop synchronizer on ``apb_pclk``, so it
+is set at most one ``clk`` and two ``apb_pclk`` cycles after ``rst_n`` is
+asserted, 21 ns at the rated clocks. After the release, the reset synchronizer
+takes two ``clk`` cycles and the frozen state one more, and the status falls
+two ``apb_pclk`` cycles later, 23 ns in all. A reset shorter than 31 ns ends
+before the core has seen the APB side freeze, which takes one ``apb_pclk``
+and two ``clk`` cycles after the status rises, so the status then falls at
+most 54 ns after the assertion. The APB side leaves its link reset one
+``apb_pclk`` cycle after the status falls and the core two ``clk`` cycles after
+that, at most 35 ns after the release or 66 ns after the assertion. After an
+APB reset alone, the link restarts at most 32 ns after the release, which is
+two ``apb_pclk`` cycles in the reset synchronizer, one more, and two ``clk``
+cycles.
+
+A counter read toggles its request at the end of the setup phase. The core
+sees it after two ``clk`` edges and answers on the third, the answer crosses in
+two ``apb_pclk`` edges, and ``apb_pready`` rises on the next, which makes three
+wait states. Each ``apb_pclk`` edge that falls within the core's three cycles
+adds one, up to three while ``clk`` is the faster clock. A read that starts in
+the first cycle after STATUS.CORE_RESET falls waits one more cycle for the APB
+side's link reset. After ``apb_presetn`` rises, the reset synchronizer holds
+every access for up to two cycles, and a core read can wait one more for the
+link.
 
 .. list-table::
    :header-rows: 1
@@ -1056,17 +1083,17 @@ The throughput target is an average of 0.7 updated words per cycle per lane,
    * - Pass offsets
      - pass 0 (0, 0); pass 1 (x +40, y -24) sixteenths
    * - Shots
-     - For each column, about 80 shots whose corner lies in that column after
-       the offset, sorted by x, pass 0 or 1 at random, y uniform over the band,
-       width and height uniform from 64 to 255 sixteenths (4 to 16 pixels),
-       dose uniform from 1 to 255
+     - For each column, 80 shots whose corner lies in that column after the
+       offset, sorted by x, pass 0 or 1 at random, y uniform over the band
+       after the offset, width and height uniform from 64 to 255 sixteenths
+       (4 to 16 pixels), dose uniform from 1 to 255
    * - Markers
      - Marker c after the shots of column c, one stripe_end after column 23
    * - Output
      - ``m_axis_tile_tready`` held at 1
    * - Figure
-     - Increase of WORDS over LANES x core cycles, from the marker of column 3
-       to the marker of column 21
+     - Increase of WORDS over LANES x core cycles, from the acceptance of the
+       marker of column 3 to that of the marker of column 21
 
 A workload must meet two bounds for the target to be reachable. The splitter makes one piece a cycle, so pieces must average at
 least 2.8 words. Eviction empties at most two words a cycle, and each column

@@ -128,6 +128,15 @@ Open and unchecked:
 - The recovery stage runs two router checks of about 18 GB each; two copies
   of the stage at once were stopped by the out-of-memory killer on 47 GB.
 - The netlist with physical cells was not compared with the layout.
+- Some rules of the interface rest on reading the RTL and on simulations
+  outside the testbench, which asserts none of them exactly: the lag of
+  SHOTS (up to 17 records), the rise of `s_axis_shot_tready` on the 131st
+  edge after `rst_n`, the set and clear times of STATUS.CORE_RESET, the APB
+  wait states, and the outcome of a core read cut by `rst_n`. The testbench
+  checks that `s_axis_shot_tready` stays low for 128 cycles, lets an APB
+  access wait up to 400 cycles, allows ten STATUS reads for CORE_RESET to
+  change, and requires only that a cut read ends. The specification (Clocks,
+  resets and modes) derives the timing bounds.
 
 ### Release 1.1
 
